@@ -1,0 +1,29 @@
+include = "signoff/limpet_wdm.limits.toml"
+design = "design.json"
+patience = 4
+
+# the control clock is the core clock divided at its source
+related_clocks = [["clk", "ctrl_clk"]]
+
+[files]
+synth = "build/limpet_wdm/1_synth.v"
+odb = "build/limpet_wdm/final.odb"
+gds = "build/limpet_wdm/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/limpet_wdm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/limpet_wdm.shift.sdc"]
+
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis; the ports stand in the RTL unconnected"
