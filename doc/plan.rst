@@ -1,0 +1,865 @@
+========================
+Limpet-WDM Specification
+========================
+
+Limpet-WDM is the reverse-link noncoherent Walsh demodulator of one carrier. It sits between the
+despreader and the deinterleaver and serves 128 users and 512 finger slots across two receive
+antennas. For every finger it correlates the 64 received Walsh chips against all 64 Walsh codes,
+squares and scales the correlations, and adds the energies into the user's totals in SRAM. When a
+user's last finger of a Walsh symbol has arrived, the block sends one record to the deinterleaver
+with the hard decision, the peak energy and six soft metrics. An AXI4-Lite slave on a half-rate
+control clock programs the user table and reads status.
+
+The block is the level ``limpet_wdm``, signed off flat on IHP SG13G2 at 117.96 MHz. The lane count
+``LANES`` (2 or 4, planned 4) and every width derived from it are set in the package ``lw_pkg``.
+``SLOTS`` = 64 / ``LANES`` is the number of cycles that one finger occupies in the datapath. Ports,
+protocols and registers are specified in the Limpet-WDM Interface.
+
+No synthesis, placement or timing run has been made for this design yet. Every size and margin
+below is derived by hand from the planned cell area and the kit's Liberty data, and is an estimate
+until the first synthesis and the sign-off runs replace it.
+
+
+Function
+========
+
+The despreader delivers each finger's Walsh symbol as 16 beats of four complex chips. The block
+reads the beats into a fast Hadamard transform (FHT) that produces all 64 correlations exactly, one
+output slot of ``LANES`` correlations per cycle. A squarer on each lane forms the energy, applies
+the user's scale shift with rounding, and saturates it to 16 bits. The energies go to eight SRAM
+banks, where a read-modify-write adds them into the user's 64 totals.
+
+The user table counts the fingers of each user's Walsh symbol. The first finger of a symbol writes
+its energies without reading, and the last one adds its energies and sends the totals to the
+search instead of writing them back. The search finds the peak and twelve conditional maxima over the 64
+totals, forms the soft metrics and places the record in a four-entry buffer in front of the
+``sm_`` port.
+
+Throughput is one finger every ``SLOTS`` cycles with back-to-back input. Full load is 512 fingers
+per Walsh symbol of 24,576 cycles (128 users with 4 fingers each), and partial load for power is
+128 fingers per Walsh symbol (32 users with 4 fingers each).
+
+
+Arithmetic
+==========
+
+The datapath is integer and bit-exact. Values are integers with a power-of-two scale, renormalized
+by a shift after each product, following the fixed-point convention of *Implementação de uma Rede
+Neural Artificial em FPGA: Aplicação da MLP como Arquitetura Modular*, section 2 (Representação
+dos Dados em Ponto Fixo). The scale shift on the energies is the only rounding, and the metric
+shift is the only truncation.
+
+Correlation
+-----------
+
+Chip n of a finger (n = 0 to 63) is chip j of beat b, with n = 4b + j, and x[n] is its I or Q part,
+each signed 8-bit. Correlation k (k = 0 to 63) is computed for I and Q separately in natural
+(Sylvester) order:
+
+    C[k] = sum over n of x[n] (-1)^popcount(k AND n)
+
+Each of the six FHT stages adds one bit, so the correlations leave the FHT as exact 14-bit signed
+values. The extremes are -8192 (every chip -128, at k = 0) and 8160 (32 chips at 127 and 32 at -128
+with the matching signs, at k other than 0).
+
+Energy and scale
+----------------
+
+The energy is E = CI\ :sup:`2` + CQ\ :sup:`2`, an unsigned value of up to 2\ :sup:`27`. The user's
+scale s (0 to 15) is applied once, to that sum. For s = 0 the result is E itself, and for s of 1 or
+more it is (E + 2\ :sup:`s-1`) >> s, which rounds half up. The result is then saturated to 65535.
+A malformed finger (see `Special cases`_) contributes energy 0 at every k.
+
+.. list-table:: Widths at each stage
+   :header-rows: 1
+
+   * - stage
+     - value
+     - format
+     - range
+   * - input
+     - chip I, Q
+     - signed 8
+     - -128 to 127
+   * - FHT stage i (i = 1 to 6)
+     - partial sums
+     - signed 8 + i
+     -
+   * - FHT output
+     - CI, CQ
+     - signed 14
+     - -8192 to 8160
+   * - squares
+     - CI\ :sup:`2`, CQ\ :sup:`2`
+     - unsigned 27
+     - 0 to 2\ :sup:`26`
+   * - sum
+     - E
+     - unsigned 28
+     - 0 to 2\ :sup:`27`
+   * - rounding
+     - E + 2\ :sup:`s-1`
+     - unsigned 28
+     - below 2\ :sup:`28`
+   * - scaled energy
+     - e[k]
+     - unsigned 16
+     - 0 to 65535
+   * - combined total
+     - T[k]
+     - unsigned 16
+     - 0 to 65535
+   * - metric difference
+     - D[b]
+     - signed 17
+     - -65535 to 65535
+   * - soft metric
+     - metric[b]
+     - signed 6
+     - -32 to 31
+
+Combining
+---------
+
+Each user's totals are T[k] = min(T[k] + e[k], 65535), one addition per finger of one Walsh symbol,
+on each 16-bit half of an SRAM word. Every term is non-negative, so the result equals the saturated
+sum of all the fingers and does not depend on their order.
+
+Record
+------
+
+Over the 64 totals of a final pass, the peak is the largest T[k], and the index is the lowest k that
+holds it. For each code bit b (0 to 5), M0[b] is the largest T[k] over the k with bit b clear and
+M1[b] the largest over the k with bit b set. The difference D[b] = M0[b] - M1[b] is shifted right
+arithmetically by ``METRIC_SHIFT`` (0 to 15), which rounds toward minus infinity, and the result is
+saturated to -32 to 31. A positive metric favours a 0 in bit b.
+
+.. list-table:: Worked values
+   :header-rows: 1
+
+   * - input
+     - result
+   * - every chip I = Q = -128
+     - CI[0] = CQ[0] = -8192, every other correlation 0, E[0] = 2\ :sup:`27`
+   * - that E at s = 0 or s = 1
+     - 65535 (saturated)
+   * - that E at s = 15
+     - (2\ :sup:`27` + 2\ :sup:`14`) >> 15 = 4096
+   * - E = 2 at s = 2, E = 1 at s = 2
+     - 1 (a half rounds up), 0
+   * - one chip (a, b), every other chip 0
+     - E = a\ :sup:`2` + b\ :sup:`2` at every k, so index 0 and every metric 0
+   * - two fingers of 40000 at one k
+     - 65535
+   * - D = -1 at shift 1, D = 63 at shift 1
+     - -1, 31
+   * - D = 64 at shift 1, D = -65 at shift 1
+     - 31, -32 (saturated)
+
+
+Units and pipeline
+==================
+
+Every unit runs on the core clock ``clk`` except ``lw_axi_slave``, which runs on ``ctrl_clk``.
+Each unit has the synchronized core reset and ``scan_en`` as ports and builds its own clock gates.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - job
+     - place
+   * - ``lw_ingress``
+     - beat counter and framing, tag capture, lookup request, credits, ``dsp_ready``
+     - centre, below the north gap
+   * - ``lw_fht``
+     - ``log2(LANES)`` butterfly stages across lanes, then 6 - ``log2(LANES)`` delay-feedback
+       stages across slots, and a tag FIFO four deep
+     - centre, below the north gap
+   * - ``lw_energy``
+     - squares, sum with scale shift and rounding, saturation, in three register stages
+     - centre, below the north gap
+   * - ``lw_distrib``
+     - carries energies and pass tags to the banks, registered at the centre, in the middle of
+       each half and at each bank
+     - central band
+   * - ``lw_bank`` (8, ``u_bank[b]``)
+     - read-modify-write of one SRAM bank, return of final sums
+     - along the pin edge of its macro
+   * - ``lw_search``
+     - running peak and twelve conditional maxima, metrics, record buffer four deep
+     - centre, above the south gap
+   * - ``lw_user_table``
+     - 128 entries in flops, admission and table writes
+     - west end
+   * - ``lw_regs``
+     - core-domain registers, counters, error capture, core side of the register handshake
+     - west end
+   * - ``lw_axi_slave``
+     - AXI4-Lite slave, ``ID`` and ``CTRL_STATUS``, control side of the register handshake
+     - west end
+   * - ``lw_sram_bank``, ``lw_clock_gate``, ``lw_reset_sync``, ``lw_sync``
+     - wrappers, the only modules that name kit cells
+     - with their users
+
+Pass tag
+--------
+
+Every finger carries a pass tag from the lookup to the banks: the user (7 bits), the scale (4 bits)
+and four flags. The flag ``first`` marks the first finger of the user's symbol, which skips the SRAM
+read. The flag ``last`` marks the final finger, which sends the totals to the search. The flag
+``pass`` is 0 for a disabled user, whose finger stops at ``lw_energy``. The flag ``malformed`` marks
+a framing error and forces the energies to 0.
+
+Ingress and admission
+---------------------
+
+A beat is accepted on a clock edge where ``dsp_valid`` and ``dsp_ready`` are both high. The beat
+counter runs from 0 to 15, and ``dsp_user``, ``dsp_finger`` and ``dsp_parity`` are captured with
+beat 0. In the cycle after beat 0 is accepted, ingress sends a lookup to the user table, and the
+result returns two cycles later. The table registers the request, then reads and updates the entry
+and registers the result in one cycle:
+
+* The finger is a first finger if the entry's arrivals are 0 or ``dsp_parity`` differs from the
+  entry's parity, so a new Walsh symbol restarts the user.
+* A first finger installs the pending scale and expected count, if any, before they are used.
+* The finger passes if the expected count in use is not 0. A finger that does not pass changes
+  nothing in the entry.
+* The finger is the last one if its arrival count (0 for a first finger) plus one is at least the
+  expected count.
+* Arrivals become 0 after a last finger and the finger's arrival count plus one otherwise, and the
+  parity is stored.
+
+The finger's tag is pushed into the FHT's tag FIFO no later than the cycle in which its last slot
+enters the FHT, in finger order. The tag FIFO is popped after the finger's last output slot.
+
+Credits
+-------
+
+Ingress counts the record-buffer entries that are held or reserved (0 to 4). A finger reserves one
+when its beat 0 is accepted. The entry is released when the lookup shows that the finger is not
+final or does not pass, and otherwise when its record leaves the buffer. At a finger boundary,
+``dsp_ready`` is high only if ``ENABLE`` is 1 and fewer than four entries are held, so the record
+buffer never overflows and ``sm_ready`` can stall the input only between fingers.
+
+A final finger holds its entry from beat 0 to its record, which is 15 + 39 = 54 cycles at
+``LANES`` 4 and 30 + 55 = 85 cycles at ``LANES`` 2. Back-to-back final fingers arrive every 16 or
+32 cycles, so they need ceil(54 / 16) = 4 entries at four lanes and ceil(85 / 32) = 3 at two. The
+buffer has four entries at both lane counts.
+
+FHT
+---
+
+FHT input slot c (0 to ``SLOTS`` - 1) carries chips n = ``LANES`` x c + lane. At ``LANES`` 4 a slot
+is one beat, and at ``LANES`` 2 beat b fills slots 2b and 2b + 1. The delay-feedback stages have
+delays of ``SLOTS`` / 2, ``SLOTS`` / 4 and so on down to one slot. Each buffer is a small register
+file with a write pointer on the input side and a read pointer on the output side. The differences
+of a finger therefore drain one per cycle on their own, and a pause of the input stops only the
+input side. The output leaves in natural order, slot m carrying correlations k = ``LANES`` x m +
+lane, one slot per cycle when available.
+
+Banks
+-----
+
+Each ``lw_bank`` runs a four-cycle read-modify-write.
+
+.. list-table:: Read-modify-write
+   :header-rows: 1
+
+   * - cycle
+     - action
+   * - 1
+     - request register, port A reads at the address unless the pass is first
+   * - 2
+     - read register beside the macro captures port A's data
+   * - 3
+     - sum register takes the energies for a first pass, else the per-half saturating sum of the
+       read data and the energies
+   * - 4
+     - port B writes the sum unless the pass is last, and a last pass puts the sum on the return
+       output instead
+
+A finger with expected count 1 is first and last at once, so it neither reads nor writes, and its
+energies go straight to the search. The next finger of a user after a last finger is again a first
+finger and overwrites the words, so the totals are cleared without an extra SRAM access and SRAM
+contents from before a reset never reach an output.
+
+Search
+------
+
+The return path ORs the even banks into word 0 and the odd banks into word 1 at ``LANES`` 4, and
+all banks into word 0 at ``LANES`` 2. It is registered at the search. The search keeps the running
+peak with its index and the twelve conditional maxima over the ``SLOTS`` returned slots of a final
+pass, forms the metrics in the following stages and writes the record into the buffer. The
+``sm_`` outputs come from registers and keep their values while ``sm_valid`` is low.
+
+Latency
+-------
+
+The latency is counted in cycles from the edge that accepts the last beat of a user's last finger
+to the first edge with ``sm_valid`` high, with ``sm_ready`` high and the record buffer empty. The
+FHT drains on its own, so the following fingers do not change it.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+
+   * - stage
+     - ``LANES`` 4
+     - ``LANES`` 2
+   * - ingress register
+     - 1
+     - 1
+   * - FHT drain (``SLOTS``)
+     - 16
+     - 32
+   * - FHT pipeline
+     - 6
+     - 6
+   * - energy
+     - 3
+     - 3
+   * - distribution
+     - 3
+     - 3
+   * - bank read-modify-write
+     - 4
+     - 4
+   * - return
+     - 2
+     - 2
+   * - search and metrics
+     - 3
+     - 3
+   * - record register
+     - 1
+     - 1
+   * - total
+     - 39
+     - 55
+   * - limit, 28 + 64 / ``LANES``
+     - 44
+     - 60
+
+The total is 23 + ``SLOTS``, so 5 cycles are left at either lane count.
+
+
+Lanes and banks
+===============
+
+Energy k is stored in word pair p = k >> 1, in bits 15:0 for even k and bits 31:16 for odd k. FHT
+slot m yields ``LANES`` / 2 words, and word w of the slot (w = 0 to ``LANES`` / 2 - 1) holds k =
+``LANES`` x m + 2w and k + 1, so p = (``LANES`` / 2) x m + w. The word goes to bank p mod 8 at bank
+address {user[6:0], p[4:3]}, so each bank holds four words for every user.
+
+At ``LANES`` 4 the two words of a slot always fall in two banks of one quadrant, the even banks
+take word 0 and the odd banks word 1, and every bank is touched once every four slots. At
+``LANES`` 2 the single word of slot m goes to bank m mod 8. The same word is touched again by the
+same user's next finger, at least ``SLOTS`` cycles later, while its read-modify-write ends within
+four cycles, so the combiner needs no forwarding.
+
+.. list-table:: Slot to bank at ``LANES`` 4 (address {user, p[4:3]})
+   :header-rows: 1
+
+   * - slot m
+     - word 0 k
+     - word 0 bank
+     - word 1 k
+     - word 1 bank
+     - p[4:3]
+   * - 0
+     - 0, 1
+     - 0
+     - 2, 3
+     - 1
+     - 0
+   * - 1
+     - 4, 5
+     - 2
+     - 6, 7
+     - 3
+     - 0
+   * - 2
+     - 8, 9
+     - 4
+     - 10, 11
+     - 5
+     - 0
+   * - 3
+     - 12, 13
+     - 6
+     - 14, 15
+     - 7
+     - 0
+   * - 4
+     - 16, 17
+     - 0
+     - 18, 19
+     - 1
+     - 1
+   * - 5
+     - 20, 21
+     - 2
+     - 22, 23
+     - 3
+     - 1
+   * - 6
+     - 24, 25
+     - 4
+     - 26, 27
+     - 5
+     - 1
+   * - 7
+     - 28, 29
+     - 6
+     - 30, 31
+     - 7
+     - 1
+   * - 8
+     - 32, 33
+     - 0
+     - 34, 35
+     - 1
+     - 2
+   * - 9
+     - 36, 37
+     - 2
+     - 38, 39
+     - 3
+     - 2
+   * - 10
+     - 40, 41
+     - 4
+     - 42, 43
+     - 5
+     - 2
+   * - 11
+     - 44, 45
+     - 6
+     - 46, 47
+     - 7
+     - 2
+   * - 12
+     - 48, 49
+     - 0
+     - 50, 51
+     - 1
+     - 3
+   * - 13
+     - 52, 53
+     - 2
+     - 54, 55
+     - 3
+     - 3
+   * - 14
+     - 56, 57
+     - 4
+     - 58, 59
+     - 5
+     - 3
+   * - 15
+     - 60, 61
+     - 6
+     - 62, 63
+     - 7
+     - 3
+
+
+Memories
+========
+
+Each bank is one ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um, signal pins on the bottom
+edge in Metal2, supplies ``VDD!``, ``VDDARRAY!`` and ``VSS!`` on Metal4), instance
+``u_bank[b].u_sram.u_macro``. Port A only reads and port B only writes, both on ``clk``.
+
+.. list-table:: Macro pin ties in ``lw_sram_bank``
+   :header-rows: 1
+
+   * - pins
+     - connection
+   * - ``A_CLK``, ``B_CLK``
+     - ``clk``
+   * - ``A_MEN``, ``A_REN``
+     - read enable
+   * - ``A_WEN``, ``B_REN``
+     - 0
+   * - ``B_MEN``, ``B_WEN``
+     - write enable
+   * - ``A_ADDR``, ``A_DOUT``
+     - read address, read data
+   * - ``B_ADDR``, ``B_DIN``
+     - write address, write data
+   * - ``A_DIN``
+     - 0
+   * - ``A_BM``, ``B_BM``
+     - all ones
+   * - ``A_DLY``, ``B_DLY``
+     - 1, as the macro requires
+   * - every ``*_BIST_*`` input, ``A_BIST_EN``, ``B_BIST_EN``
+     - 0
+
+The enables are asserted only in a cycle with an access. Port A never reads a word in the cycle in
+which port B writes it, because a word is written three cycles after its read and read again only
+by the next finger of its user. A bank can see one read and one write of different words in the
+same cycle, which the macro allows.
+
+At the slow corner the macro's read data arrives about 6.6 ns after ``A_CLK``, and the read
+register that captures it stands beside the macro's pins. The input hold on address and data
+reaches 1.2 to 1.4 ns with a slow clock edge, the enable setup is 0.3 to 1.0 ns, and the address
+and data setup is negative. The SRAM clock pins are therefore fed about 0.5 ns ahead of the
+register tree. This adds 0.5 ns to the read path and to the input hold margin, and takes 0.5 ns
+from the input setup, which has several nanoseconds to spare (see `Timing margins`_).
+
+
+Special cases
+=============
+
+The outcomes seen at the ports are listed in the Limpet-WDM Interface, section Concurrent requests
+and special cases. This section gives the mechanisms behind them.
+
+Framing. A finger is always 16 beats long in the datapath. If ``dsp_last`` comes on beat k below
+15, ingress marks the finger malformed and inserts zero chips for beats k + 1 to 15 while
+``dsp_ready`` is low. If beat 15 arrives without ``dsp_last``, the 16 beats run as a malformed
+finger and ingress then discards beats, with ``dsp_ready`` high, up to and including the next one
+with ``dsp_last``. A malformed finger is looked up and counted as an arrival like any other, and its
+pass runs normally with zero energies. A first malformed finger therefore clears the user's words,
+and a last one sends the totals of the other fingers.
+
+Lost fingers. A finger can be lost to a core reset or to the discard after a long finger. The
+user's count then falls one short, and the next finger with the other parity starts a new symbol.
+The loss costs one record, and the user is aligned again from the next Walsh symbol.
+
+Disabled users. A finger for a user whose expected count is 0 is accepted at the normal rate,
+looked up, counted and captured as an error. Its credit is released at the lookup, and the finger
+stops at ``lw_energy``.
+
+Table changes. A write that disables a user or enables a disabled one takes effect at once and
+restarts the user. A write to an enabled user is held as pending and installed by the user's next
+first finger, so every record combines the fingers of one Walsh symbol at one scale and count.
+
+Back pressure. With four entries held, ``dsp_ready`` stays low at the next finger boundary until a
+record leaves. Nothing inside the datapath stalls.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - entry
+   * - ``clk``
+     - 117.96 MHz (96 times the chip rate)
+     - 8.477 ns
+     - north, centre gap
+   * - ``ctrl_clk``
+     - 58.98 MHz
+     - 16.954 ns
+     - west edge
+   * - both, scan shift mode ``shift``
+     - 20 MHz
+     - 50 ns
+     -
+
+The two functional clocks come from one source and are timed together as synchronous clocks with
+rising edges aligned, so every second ``clk`` edge coincides with a ``ctrl_clk`` edge. A path between
+the domains is captured one ``clk`` period after its launch in either direction. Every crossing is
+a single register of the receiving domain, and no timing exception is needed. The setup uncertainty
+is 250 ps and the hold uncertainty 50 ps, with 5% on-chip variation. The mode ``func`` holds
+``scan_en`` and ``test_mode`` at 0 and the mode ``shift`` holds them at 1.
+
+
+Resets
+======
+
+Both reset inputs are active low and asynchronous. Each passes through an ``lw_reset_sync`` of its
+own domain, two flops that take both the assertion and the release on a clock edge. Every other
+flop of the domain uses the synchronized reset as its asynchronous clear, so every flop changes only just after an edge of
+its own clock, recovery and removal are timed, and every path between the domains stays an ordinary
+timed path during reset. Both clocks must run while either reset is asserted. In ``test_mode`` the
+reset ports drive the resets directly.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - clears
+   * - ``rst_n``
+     - 8 ``clk`` cycles (67.8 ns)
+     - every core register, the datapath, the record buffer and the core side of the register
+       handshake
+   * - ``ctrl_rst_n``
+     - 4 ``ctrl_clk`` cycles (67.8 ns)
+     - the AXI slave and the control side of the register handshake
+
+An input held low for 8 ``clk`` cycles is sampled low by at least 7 consecutive edges, whatever
+its phase, so it gives at least 7 cycles of internal core reset. Every core flop is cleared at
+the first of them. The core's previous-request flop resets to 1, so a request left high across the
+reset is never performed, and only the control domain can end that access, by seeing the reset.
+The control domain captures the core's reset state at every ``ctrl_clk`` edge, and 7 ``clk`` cycles
+contain at least three such edges, where one is needed.
+
+An input held low for 4 ``ctrl_clk`` cycles gives at least 3 cycles (6 ``clk`` cycles) of internal
+control reset. The request falls at the first of them. A request captured by the core just before
+is performed within two ``clk`` edges, and the core lowers its acknowledgement two ``clk`` edges
+after it sees the request low. The acknowledgement is therefore low and captured as low before the
+control domain leaves reset, and its first access after the reset starts from a quiet handshake.
+
+Core reset alone
+----------------
+
+Every core register returns to its reset value. The user table is all disabled, ``ENABLE`` and
+``METRIC_SHIFT`` are 0, the counters and error capture are clear, and the record buffer and the
+datapath are empty. ``dsp_ready`` and ``sm_valid`` are low from the edge at which the synchronized
+reset asserts, and ``dsp_ready`` stays low in the cycle after it releases. Ingress then discards
+beats up to and including the next one with ``dsp_last``. The SRAM contents are left as they are.
+AXI accesses to core addresses end with SLVERR while the control domain sees the core in reset, and
+control-domain registers answer normally.
+
+Control reset alone
+-------------------
+
+The AXI slave drops any access under way and any response waiting, and its ready and valid outputs
+and the request are 0 until it leaves reset. The core keeps running with its own settings, because
+``ENABLE``, ``METRIC_SHIFT``, the counters and the table are core registers reset only by
+``rst_n``. A request already captured by the core is performed there.
+
+Reset during a register access
+------------------------------
+
+A register access to a core address is a four-phase handshake. The control domain raises the
+request with the address, data and strobes held stable. The core captures it in a register at every
+``clk`` edge, performs the access in the cycle after the captured request rises, and raises the
+acknowledgement with the read data. The control domain captures the acknowledgement at its next
+edge, ends the AXI access OKAY and lowers the request. The core lowers the acknowledgement when it
+sees the request low, and the control domain starts no other core access until it has captured the
+acknowledgement low. The core clears the acknowledgement in the same edge at which its reset
+asserts, so the control domain never sees both at once.
+
+.. list-table:: Reset of one domain in each step of the handshake
+   :header-rows: 1
+
+   * - reset asserts after
+     - core reset alone
+     - control reset alone
+   * - an access is chosen, request not yet raised
+     - the access ends SLVERR and has no effect (a request raised before the control domain sees
+       the reset is never performed)
+     - the access is dropped without effect or response
+   * - request raised, not yet captured by the core
+     - the request is never performed, the access ends SLVERR
+     - the core still captures it, because the request is high for at least two ``clk`` edges,
+       and performs it once, but the response is lost
+   * - request captured, access not yet performed
+     - not performed, the access ends SLVERR
+     - performed once, response lost
+   * - access performed, acknowledgement not yet captured
+     - the acknowledgement is cleared and the access ends SLVERR, and a write's effect is cleared
+       by the reset with everything else
+     - response lost, the write stands
+   * - acknowledgement captured, response waiting
+     - the response stays OKAY, and the reset then clears the registers
+     - the response is dropped, the write stands
+   * - request low, acknowledgement not yet low
+     - the acknowledgement is cleared and the handshake is idle after the reset
+     - the core lowers the acknowledgement on its own
+   * - acknowledgement low, not yet captured
+     - no effect on the handshake
+     - no effect on the handshake
+
+In every case an access is performed at most once and a table entry holds either its old value or
+the written one, never a mix. Both resets together return both domains to their reset state.
+
+
+Scan
+====
+
+The design has full scan on sixteen chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. The chains are
+stitched in the flow, and the RTL leaves ``scan_in`` unread and ties ``scan_out`` low. The
+control-domain flops are on chains of their own, so no chain mixes the two clocks and no lockup
+latch is needed. No chain ends on the first stage of a synchronizer. ``scan_en`` drives the scan
+enable of every flop and the test enable (``SCE``) of every clock gate, which holds every gate open
+during shift. ``test_mode`` only makes the reset synchronizers pass the reset ports straight
+through. Both clocks shift at 20 MHz.
+
+
+Clock gating
+============
+
+Every register group sits behind an explicit ``lw_clock_gate``, the wrapper of ``sg13g2_slgcp_1``,
+in two levels. Each unit has a root gate on ``clk``, placed near the clock entry and enabled while
+the unit holds anything in flight or has input arriving. Leaf gates on the root's output follow
+the lane valid, a bank access, a final pass, a table entry or an AXI strobe. The only flops on a
+free clock are the reset synchronizers, the ingress front that watches ``dsp_valid`` (beat counter,
+``dsp_ready`` and tag capture), and the flops that make the gate enables. At idle no gated clock
+toggles.
+
+A gate enable is a registered signal or a short function of registered signals. It must never wait
+for a register behind the same gate, which could stop the gate from opening to clear its own
+enable.
+
+At four lanes full load keeps the datapath busy for 512 x 16 / 24,576 = 1/3 of the cycles and
+partial load for 1/12. With P\ :sub:`idle` the idle power and P\ :sub:`busy` the extra power of a
+busy cycle, the idle limit of 15% of full load gives P\ :sub:`idle` below 0.05 / 0.85 = 5.9% of
+P\ :sub:`busy`, and the partial limit of 40% gives 0.05 / 0.6 = 8.3%. The idle limit binds, and it
+is the reason that the root gates stop whole subtrees. Apart from the power limits, at least 90% of
+the flops must be behind a clock gate.
+
+
+Floorplan
+=========
+
+The outline is a 4:1 rectangle, with the despreader on the north long edge, the deinterleaver on
+the south long edge and AXI on the west edge. Utilization is counted as standard cells and macros
+over the core area, as the floorplan and the sign-off count it, and is 53% at the first floorplan
+of the synthesized netlist. The standard-cell density in the core left beside the macros is
+reported with it. The cell area used here is the planned estimate of 0.7 mm\ :sup:`2`. The first
+synthesis replaces it, and the outline is fixed at RTL freeze.
+
+.. list-table:: Derived sizes
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - SRAM area
+     - 8 x 685.49 x 219.77 um
+     - 1.205 mm\ :sup:`2`
+   * - cell area
+     - planned estimate
+     - 0.70 mm\ :sup:`2`
+   * - core area
+     - (0.70 + 1.205) / 0.53
+     - 3.595 mm\ :sup:`2`
+   * - core at 4:1
+     - width = 4 x height
+     - 3,792 x 948 um
+   * - cell density beside the macros
+     - 0.70 / (3.595 - 1.205)
+     - 29%
+   * - bank row
+     - 4 x 685.49 + 2 x 20 + 400
+     - 3,182 x 219.77 um
+   * - end of each row
+     - (3,792 - 3,182) / 2
+     - 305 um
+   * - central band height
+     - 948 - 2 x 219.77
+     - 508 um
+
+Banks 0 to 3 stand west to east in a row along the north core edge, unmirrored (R0) with their pins
+facing south. Banks 4 to 7 stand below them along the south edge, mirrored (MX) with their pins
+facing north. In each row two banks stand on each side of a centre gap of 400 um, the two banks of a
+pair 20 um apart for their halos. Signals cannot cross a bank row from north to south, because
+Metal4 is blocked over the macros and Metal5 runs east-west, so the despreader and soft-metric pins
+sit in the centre gaps. The north gap holds 86 pins (``dsp_`` ports, ``clk``, ``rst_n``) and the
+south gap 67 (``sm_`` ports), both at a pitch of 4 um.
+
+.. list-table:: Bank placement (x from the west core edge)
+   :header-rows: 1
+
+   * - banks
+     - row
+     - orientation
+     - x
+   * - 0, 4
+     - north, south
+     - R0, MX
+     - 305.0 to 990.5 um
+   * - 1, 5
+     - north, south
+     - R0, MX
+     - 1,010.5 to 1,696.0 um
+   * - 2, 6
+     - north, south
+     - R0, MX
+     - 2,096.0 to 2,781.5 um
+   * - 3, 7
+     - north, south
+     - R0, MX
+     - 2,801.5 to 3,487.0 um
+
+``lw_ingress``, ``lw_fht`` and ``lw_energy`` fill the centre below the north gap and ``lw_search``
+the centre above the south gap. Each ``lw_bank`` sits in the rows along its macro's pin edge.
+``lw_distrib`` carries the energies east and west along the central band, with its middle registers
+about halfway to the outer banks, and the sums come back to the centre. ``lw_axi_slave``,
+``lw_regs`` and ``lw_user_table`` fill the west end and the west part of the central band, where
+the AXI, ``ctrl_clk``, ``ctrl_rst_n`` and test pins sit on the west edge. The centres of the outer
+banks are about 1.25 mm from the centre line.
+
+
+Power grid
+==========
+
+The standard-cell rails are on Metal1. Straps run east-west on Metal5 over the whole core,
+including the banks, where they join the macros' Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to
+VDD, ``VSS!`` to VSS). Straps run north-south on TopMetal1 and form the block's supply pins. Nothing
+is drawn on TopMetal2, which belongs to the chip, so the kit's TopMetal2 spacing rules never arise
+inside the block.
+
+Static IR drop is analysed with the chip's TopMetal2 straps assumed east-west every 150 um over the
+block, feeding the grid at their crossings with the TopMetal1 straps. The drop from those crossings
+to the cells must stay within 3% of the supply on each supply net.
+
+
+Clock tree
+==========
+
+``clk`` enters at the north centre and runs down the centre gap as a buffered trunk. The root clock
+gates of the units are the first level below the trunk and stand near the entry, so a stopped unit
+stops its whole subtree. Leaf gates and registers follow below them. The SRAM clock pins are taken
+off ahead of the register tree so that they arrive about 0.5 ns before the register mean, with a
+sharp edge because the macro's input hold grows with the clock slew. ``ctrl_clk`` enters on the west
+edge and drives a small tree at the west end, balanced to ``clk``'s insertion delay at the slow
+corner. The two trees differ at the fast corner, where wire delay and cell delay scale differently,
+so the paths between the domains get hold repair there.
+
+
+Timing margins
+==============
+
+Port budgets are taken from the mean clock arrival at the block's registers, so the tree's insertion
+delay does not count against them. Inputs are driven by ``sg13g2_buf_2`` and outputs load 10 fF.
+Every port not listed below has 20% of its clock period on either side, in both modes, and every
+minimum delay is 0.
+
+.. list-table:: Margins at the slow corner
+   :header-rows: 1
+
+   * - path
+     - derivation
+     - left
+   * - SRAM read, ``A_CLK`` to read register
+     - 8.477 - 0.25 - 6.6 + 0.5 = 2.13 ns, less about 0.3 ns of setup and 0.33 ns of derate on
+       the 6.6 ns arc
+     - about 1.5 ns for the wire to the read register and skew
+   * - request register to SRAM inputs
+     - 8.477 - 0.25 - 0.5 - 1.0 (worst enable setup)
+     - 6.7 ns
+   * - despreader inputs to their first register
+     - 8.477 - 0.25 - 3.4
+     - 4.83 ns, setup included
+   * - ``dsp_ready`` register to port
+     - 8.477 - 0.25 - 3.4
+     - 4.83 ns
+   * - ``sm_`` registers to ports, ``sm_ready`` to its first register
+     - 8.477 - 0.25 - 3.8
+     - 4.43 ns
+   * - AXI inputs to registers, registers to AXI outputs
+     - 16.954 - 0.25 - 9.3
+     - 7.40 ns
+   * - between ``clk`` and ``ctrl_clk``
+     - 8.477 - 0.25
+     - 8.23 ns, one register each
+
+A path from a despreader input through the user-table lookup to ``dsp_ready`` would have 8.477 -
+3.4 - 3.4 - 0.25 = 1.43 ns, but needs about 4 ns (2.8 mm of wire to the table at the west end and
+back, a 128-to-1 multiplexer, a compare and the credit count). ``dsp_ready`` is therefore a register
+whose next value is decided from registered state, the lookup runs in the cycles after beat 0, and
+no path runs from any input port to ``dsp_ready``. For the same reason no path runs from
+``sm_ready`` to an ``sm_`` output (8.477 - 3.8 - 3.8 - 0.25 = 0.63 ns). An AXI path from input to
+output would have 16.954 - 9.3 - 9.3 - 0.25 = -1.90 ns, so every AXI output is decided from
+registers and no ready waits on a valid in the same cycle.
