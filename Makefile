@@ -1,0 +1,110 @@
+DESIGN := limpet_wdm
+BUILD ?= build/$(DESIGN)
+THREADS ?= 4
+RTL_DIR ?= rtl
+OTHER_LANES ?= 2
+
+FUNC_SDC := constraints/$(DESIGN).func.sdc
+SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+RTL := $(RTL_DIR)/lw_pkg.sv $(filter-out $(RTL_DIR)/lw_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+export BUILD_DIR := $(BUILD)
+export THREADS FUNC_SDC SHIFT_SDC
+export TMPDIR := /tmp
+
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+OPENROAD := openroad -no_init -exit
+TIMED = /usr/bin/time -f %e -o $(LOGS)/$(1).seconds
+
+# a stage reruns when the content of its inputs changes. each stamp holds a hash of them
+# and is rewritten only when that hash differs, so file dates never matter
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+COMMON := flow/common.tcl flow/kit.tcl flow/settings.tcl
+
+.PHONY: all synth floorplan macros pins scan pdn global-place repair detail-place report \
+  synth-lanes check-floorplan check-faults clean FORCE
+.DEFAULT_GOAL := all
+FORCE:
+
+all: report
+
+# synthesis
+synth: $(BUILD)/1_synth.v
+$(STAMPS)/synth.hash: FORCE
+	$(call stamp,flow/synth.tcl flow/kit.tcl flow/abc.script $(RTL),$(RTL))
+$(BUILD)/1_synth.v: $(STAMPS)/synth.hash
+	@mkdir -p $(LOGS)
+	SYNTH_OUT=$(BUILD) SYNTH_RTL="$(RTL)" $(call TIMED,synth) yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
+	@cat $(BUILD)/synth_cells.txt
+
+# lane count study on a copy of the rtl with the package's LANES edited
+LANES_BUILD := $(BUILD)/lanes$(OTHER_LANES)
+$(STAMPS)/synth_lanes.hash: FORCE
+	$(call stamp,flow/synth.tcl flow/kit.tcl flow/abc.script $(RTL),$(OTHER_LANES))
+$(LANES_BUILD)/1_synth.v: $(STAMPS)/synth_lanes.hash
+	@mkdir -p $(LOGS) $(LANES_BUILD)
+	rm -rf $(LANES_BUILD)/rtl
+	cp -r $(RTL_DIR) $(LANES_BUILD)/rtl
+	sed -i -E 's/(localparam int LANES = )[0-9]+;/\1$(OTHER_LANES);/' $(LANES_BUILD)/rtl/lw_pkg.sv
+	grep -q 'localparam int LANES = $(OTHER_LANES);' $(LANES_BUILD)/rtl/lw_pkg.sv
+	SYNTH_OUT=$(LANES_BUILD) SYNTH_RTL="$(subst $(RTL_DIR)/,$(LANES_BUILD)/rtl/,$(RTL))" \
+	  $(call TIMED,synth_lanes) yosys -q -l $(LOGS)/synth_lanes.log -c flow/synth.tcl
+synth-lanes: $(BUILD)/1_synth.v $(LANES_BUILD)/1_synth.v
+	@echo "LANES $$(sed -nE 's/.*localparam int LANES = ([0-9]+);.*/\1/p' $(RTL_DIR)/lw_pkg.sv): $$(cat $(BUILD)/synth_cells.txt)"
+	@echo "LANES $(OTHER_LANES): $$(cat $(LANES_BUILD)/synth_cells.txt)"
+
+# physical stages, each from the previous checkpoint
+define stage
+$(1): $(BUILD)/$(2).odb
+$(STAMPS)/$(2).hash: FORCE
+	$$(call stamp,flow/$(3).tcl $(COMMON) $(4),)
+$(BUILD)/$(2).odb: $(STAMPS)/$(2).hash $(5)
+	@mkdir -p $(LOGS)
+	$$(call TIMED,$(2)) $(OPENROAD) flow/$(3).tcl 2>&1 | tee $(LOGS)/$(2).log
+endef
+
+$(eval $(call stage,floorplan,2_floorplan,floorplan,$(FUNC_SDC),$(BUILD)/1_synth.v))
+$(eval $(call stage,macros,3_macros,macro_place,,$(BUILD)/2_floorplan.odb))
+$(eval $(call stage,pins,4_pins,pin_place,,$(BUILD)/3_macros.odb))
+$(eval $(call stage,scan,5_scan,scan,$(FUNC_SDC),$(BUILD)/4_pins.odb))
+$(eval $(call stage,pdn,6_pdn,pdn,,$(BUILD)/5_scan.odb))
+$(eval $(call stage,global-place,7_global_place,global_place,,$(BUILD)/6_pdn.odb))
+$(eval $(call stage,repair,8_repair,repair,$(FUNC_SDC),$(BUILD)/7_global_place.odb))
+$(eval $(call stage,detail-place,9_placed,detail_place,,$(BUILD)/8_repair.odb))
+
+# timing at the slow corner after placement, both modes read
+report: $(BUILD)/timing_func.rpt $(BUILD)/timing_shift.rpt
+$(STAMPS)/report.hash: FORCE
+	$(call stamp,flow/report_timing.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC),)
+$(BUILD)/timing_%.rpt: $(STAMPS)/report.hash $(BUILD)/9_placed.odb
+	MODE_SDC=constraints/$(DESIGN).$*.sdc $(call TIMED,report_$*) $(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(LOGS)/report_$*.log
+
+# floorplan check on the placed database and on the faults planted in copies of it
+CHECK_ODB ?= $(BUILD)/9_placed.odb
+export FLOORPLAN_ODB := $(BUILD)/2_floorplan.odb
+check-floorplan: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) flow/check_floorplan.tcl
+
+FAULTS := $(basename $(notdir $(wildcard tests/faults/*.tcl)))
+check-faults: $(BUILD)/9_placed.odb
+	@mkdir -p $(BUILD)/faults
+	@for fault in $(FAULTS); do \
+	  $(OPENROAD) tests/faults/$$fault.tcl > $(BUILD)/faults/$$fault.log 2>&1 \
+	    || { echo "$$fault: not planted, see $(BUILD)/faults/$$fault.log"; exit 1; }; \
+	  if CHECK_ODB=$(BUILD)/faults/$$fault.odb $(OPENROAD) flow/check_floorplan.tcl >> $(BUILD)/faults/$$fault.log 2>&1; \
+	  then echo "$$fault: not caught"; exit 1; \
+	  else echo "$$fault: caught"; grep '^fail' $(BUILD)/faults/$$fault.log || true; fi; \
+	done
+
+clean:
+	rm -rf $(BUILD)
