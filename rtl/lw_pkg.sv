@@ -1,7 +1,7 @@
 package lw_pkg;
 
   // lane count, 2 or 4
-  localparam int LANES = 4;
+  localparam int LANES = 2;
 
   // despreader format
   localparam int CHIPS = 64;
