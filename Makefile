@@ -2,7 +2,9 @@ DESIGN := limpet_wdm
 BUILD ?= build/$(DESIGN)
 THREADS ?= 4
 RTL_DIR ?= rtl
-OTHER_LANES ?= 2
+LANES := $(shell sed -nE 's/.*localparam int LANES = ([0-9]+);.*/\1/p' $(RTL_DIR)/lw_pkg.sv)
+OTHER_LANES ?= $(if $(filter 4,$(LANES)),2,4)
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
@@ -32,7 +34,7 @@ endef
 COMMON := flow/common.tcl flow/kit.tcl flow/settings.tcl
 
 .PHONY: all synth floorplan macros pins scan pdn global-place repair detail-place report \
-  synth-lanes check-floorplan check-faults clean FORCE
+  synth-lanes check-floorplan check-faults picture bench function bench-other-lanes early ci clean FORCE
 .DEFAULT_GOAL := all
 FORCE:
 
@@ -105,6 +107,40 @@ check-faults: $(BUILD)/9_placed.odb
 	  then echo "$$fault: not caught"; exit 1; \
 	  else echo "$$fault: caught"; grep '^fail' $(BUILD)/faults/$$fault.log || true; fi; \
 	done
+
+# layout picture of the placed floorplan, committed with the documents
+picture: doc/placed.png
+doc/placed.png: $(BUILD)/9_placed.odb flow/picture.py
+	echo "read_db $(BUILD)/9_placed.odb; write_def $(BUILD)/9_placed.def" > $(BUILD)/write_def.tcl
+	$(OPENROAD) $(BUILD)/write_def.tcl > $(LOGS)/write_def.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/9_placed.def $@
+
+# sign-off checks that need only the sources
+SIGNOFF := signoff run signoff/$(DESIGN).toml
+SIGNOFF_OUT := build/signoff
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# the bench at the other lane count, on a copy of the project with lw_pkg edited
+OTHER_BENCH := build/lanes$(OTHER_LANES)_bench
+bench-other-lanes:
+	rm -rf $(OTHER_BENCH)
+	mkdir -p $(OTHER_BENCH)
+	cp -r rtl tb signoff doc model design.json $(OTHER_BENCH)/
+	sed -i -E 's/(localparam int LANES = )[0-9]+;/\1$(OTHER_LANES);/' $(OTHER_BENCH)/rtl/lw_pkg.sv
+	grep -q 'localparam int LANES = $(OTHER_LANES);' $(OTHER_BENCH)/rtl/lw_pkg.sv
+	cd $(OTHER_BENCH) && $(SIGNOFF) --only design,bench --out signoff_out
+
+# constraints and placement judged before routing
+early: $(BUILD)/9_placed.odb
+	$(SIGNOFF) --early $(BUILD)/9_placed.odb --out $(SIGNOFF_OUT)/early
+
+# continuous integration
+ci: model-check function all check-floorplan check-faults early bench-other-lanes
+
+include model/Makefile.inc
 
 clean:
 	rm -rf $(BUILD)

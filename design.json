@@ -19,16 +19,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.477, "target_ns": 8.477},
-    {"port": "ctrl_clk", "period_ns": 16.954, "target_ns": 16.954}
+    {
+      "port": "clk",
+      "period_ns": 8.477,
+      "target_ns": 8.477
+    },
+    {
+      "port": "ctrl_clk",
+      "period_ns": 16.954,
+      "target_ns": 16.954
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ctrl_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "limpet_wdm_tb",
-    "files": ["tb/limpet_wdm_tb.sv"],
+    "files": [
+      "tb/lw_tb_model.sv",
+      "tb/limpet_wdm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -48,12 +67,25 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/lw_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/limpet_wdm.func.sdc", "constraints/limpet_wdm.shift.sdc"]
+    "sdc": [
+      "constraints/limpet_wdm.func.sdc"
+    ]
   },
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["doc/plan.rst", "doc/interface.rst"]}
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/plan.rst",
+      "doc/interface.rst"
+    ]
+  }
 }

@@ -1,0 +1,76 @@
+====
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(sg13g2 slow 1.08 V, 125 C) with 5% derates and 250 ps setup uncertainty,
+from placement parasitics and ideal clocks until the clock tree exists. Hold
+is unrepaired before the clock tree and is listed only to show its size.
+Routing columns stay empty until a run reaches global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - LANES
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - placed cells
+     - record
+   * - place-01
+     - working tree before 903261c
+     - 4
+     - detailed placement
+     - -6.7
+     - not kept
+     - not kept
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+     - `place-01 and place-02`_
+   * - place-02
+     - working tree before 903261c
+     - 4
+     - detailed placement
+     - +0.08
+     - 0
+     - not kept
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+     - `place-01 and place-02`_
+   * - place-03
+     - 903261c
+     - 4
+     - detailed placement
+     - +0.97
+     - 0
+     - -0.63
+     - not routed
+     - not routed
+     - 922,180
+     - 51,478
+     - `place-03 and place-04`_
+   * - place-04
+     - e8ed46f
+     - 2
+     - detailed placement
+     - +0.87
+     - 0
+     - -0.67
+     - not routed
+     - not routed
+     - 789,865
+     - 41,584
+     - `place-03 and place-04`_
+
+.. _place-01 and place-02: place-01-02.rst
+.. _place-03 and place-04: place-03-04.rst
