@@ -30,8 +30,9 @@ each fault is covered, not the results of those runs.
      - high
      - ``dsp_ready`` waited for a user-table lookup in the same cycle. The path from ``dsp_user`` to
        ``dsp_ready`` has 1.43 ns and needs about 4 ns.
-     - ``dsp_ready`` is a register output decided from registered state, and the lookup runs in the
-       cycles after beat 0.
+     - ``dsp_ready`` is a register output that no ``dsp_`` data, tag or lookup path reaches, and the
+       lookup runs in the cycles after beat 0. Of the inputs, its next value reads only
+       ``dsp_valid`` and ``dsp_last``, through a few gates.
      - sign-off slack on the ``dsp_`` ports at the slow corner, ``test=backpressure``
    * - R3
      - medium
@@ -79,13 +80,15 @@ each fault is covered, not the results of those runs.
      - high
      - Utilization was taken as cell area over the core beside the macros, but the floorplan and
        sign-off count cells and macros over the core. A core of 3,100 x 780 um reads 74.7%, not 53%.
-     - Utilization is cells and macros over the core, 53% at the first floorplan, giving a core of
-       about 3.6 mm\ :sup:`2`. The density beside the macros is reported as well.
+     - Utilization is cells and macros over the core, 53.43% at the first floorplan, with a core of
+       3759.84 x 922.32 um (the runs table, place-04). The density beside the macros is reported as
+       well.
      - floorplan check in CI, sign-off placement, die area goal at RTL freeze
    * - R10
      - low
      - The cell area estimate was too low, since about 6,900 scan flops alone take 0.44 mm\ :sup:`2`.
-     - Estimate 0.7 mm\ :sup:`2`, replaced by the first synthesis.
+     - Estimate 0.7 mm\ :sup:`2`, replaced by the first synthesis at 647,628 um\ :sup:`2` before
+       scan replacement (the runs table, place-04).
      - sign-off size on the first synthesis
    * - R11
      - low
@@ -105,7 +108,8 @@ each fault is covered, not the results of those runs.
      - low
      - The latency budget left out the ingress register and counted two of the three distribution
        stages.
-     - Recounted as 39 of 44 cycles at four lanes and 55 of 60 at two.
+     - Recounted as 55 of 60 cycles at two lanes and 38 of 44 at four, as sums of unit testbench
+       measurements.
      - ``test=latency`` at both lane counts
    * - R14
      - low

@@ -9,7 +9,7 @@ and Walsh symbol to the deinterleaver on the ``sm_`` port, and is programmed ove
 handshake are given in the Limpet-WDM Specification, sections Arithmetic and Resets.
 
 Every transfer on a valid/ready pair happens on a rising edge of its clock where both are high.
-Widths and cycle counts that depend on the lane count are given with ``LANES`` (2 or 4, planned 4)
+Widths and cycle counts that depend on the lane count are given with ``LANES`` (2 or 4, set to 2)
 and ``SLOTS`` = 64 / ``LANES``.
 
 
@@ -216,8 +216,10 @@ Each user combines ``expected`` fingers per Walsh symbol (see `User table entrie
 brings the user's count to ``expected`` is the last one, and its record follows. A user whose
 symbol ends early (a finger with the other parity arrives first) gives no record for that symbol.
 
-``dsp_ready`` is a register output and never depends on an input in the same cycle. It follows
-these rules.
+``dsp_ready`` is a register output and never depends on an input in the same cycle. No ``dsp_``
+data, tag or lookup reaches its register, but its next value does read ``dsp_valid`` and
+``dsp_last``, to stop at a short finger's ``dsp_last`` and to end a discard. It follows these
+rules.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +240,9 @@ these rules.
      - low
 
 With ``dsp_valid`` held high and the record buffer draining, a finger is accepted every ``SLOTS``
-cycles (16 at four lanes). Every finger reserves a record-buffer entry at beat 0, and one that is
-not the last of its symbol, or is for a disabled user, releases it when its lookup returns.
+cycles (32 at two lanes, 16 at four). Every finger reserves a record-buffer entry at beat 0, and
+one that is not the last of its symbol, or is for a disabled user, releases it when its lookup
+returns.
 
 
 Soft-metric records
@@ -252,25 +255,38 @@ Records leave in the order of the users' last fingers. The record buffer holds f
 ``sm_ready`` low stops the input only at a finger boundary.
 
 With ``sm_ready`` high and the buffer empty, ``sm_valid`` rises at most 28 + 64 / ``LANES`` cycles
-(44 at four lanes, 60 at two) after the edge that accepted beat 15 of the user's last finger,
+(60 at two lanes, 44 at four) after the edge that accepted beat 15 of the user's last finger,
 whatever the following fingers do.
 
 
 AXI4-Lite
 =========
 
-The slave takes the write address and the write data in either order. ``s_axi_awready`` is high
-while no write address is held, ``s_axi_wready`` while no write data is held and ``s_axi_arready``
-while no read address is held. A write runs when both its address and data are held. One access
-runs at a time, no access starts while a response waits, and when a complete write and a read are
-both waiting, the write runs first. ``s_axi_bvalid`` and
-``s_axi_rvalid`` stay high until ``s_axi_bready`` and ``s_axi_rready``. While ``ctrl_rst_n`` is
-asserted, every ready and valid output is low.
+The slave takes the write address and the write data in either order. ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` each depend only on whether the holding register of their
+channel is empty. An address or data beat can therefore be taken while a response waits, but no
+access starts until the response has been taken. A write runs when both its address and data are
+held. One access runs at a time, and when a complete write and a read are both waiting, the write
+runs first. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until ``s_axi_bready`` and
+``s_axi_rready``. While ``ctrl_rst_n`` is asserted, every ready and valid output is low.
 
 The response is OKAY (``2'b00``) or SLVERR (``2'b10``). SLVERR is given only for a core address
 while the control domain sees the core in reset, and it means that the access had no effect (a read
 returns 0). Control-domain addresses answer in the control domain. A core address is reached through
 the register handshake, and its response is OKAY only after the core has performed the access.
+
+.. list-table:: Access time without stalls, from the AW or AR handshake to the B or R handshake
+   :header-rows: 1
+
+   * - address
+     - ``ctrl_clk`` cycles
+   * - core
+     - 5
+   * - control domain
+     - 2
+
+These figures were measured in the unit testbench of ``lw_regs`` with ``lw_axi_slave``, with the
+write data taken with the write address and ``s_axi_bready`` and ``s_axi_rready`` held high.
 
 
 Register map
@@ -482,10 +498,12 @@ Concurrent requests and special cases
    * - case
      - outcome
    * - table write and admission of the same user in one cycle
-     - The admitted finger keeps the values that it looked up. A field that both change takes the
-       write's value. A disable leaves the entry disabled with ``ARRIVALS`` 0 while the finger goes
-       on. A pending write leaves ``PENDING`` 1 with its own values, even if the finger was a first
-       finger that installed an earlier pending change.
+     - The write is applied one cycle after its request, and one that meets an admission of the
+       same user waits one cycle and lands after it. The admitted finger keeps the values that it
+       looked up. A field that both change takes the write's value. A disable leaves the entry
+       disabled with ``ARRIVALS`` 0 while the finger goes on. A pending write leaves ``PENDING`` 1
+       with its own values, even if the finger was a first finger that installed an earlier
+       pending change.
    * - two writes to an enabled user before its next first finger
      - The second replaces the pending values, and a field that it does not strobe keeps the first
        write's value. The next first finger installs the result once. A disable among them takes
@@ -517,8 +535,9 @@ Concurrent requests and special cases
    * - ``ENABLE`` cleared inside a finger
      - The finger completes, and ``dsp_ready`` is low from the next boundary.
    * - ``METRIC_SHIFT`` written while final passes are in flight
-     - A record whose last finger's beat 0 is accepted after the write response uses the new
-       value. A record in flight at the write may use either value.
+     - A record uses the value in force when its metrics are computed, after the last returned slot
+       of its final finger. A write that lands while a final pass is in flight can apply to that
+       record or to the next one.
    * - saturation
      - Energies saturate at 65535, combined totals at 65535, metrics at -32 and 31. Nothing is
        flagged or counted.

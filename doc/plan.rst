@@ -11,13 +11,13 @@ with the hard decision, the peak energy and six soft metrics. An AXI4-Lite slave
 control clock programs the user table and reads status.
 
 The block is the level ``limpet_wdm``, signed off flat on IHP SG13G2 at 117.96 MHz. The lane count
-``LANES`` (2 or 4, planned 4) and every width derived from it are set in the package ``lw_pkg``.
+``LANES`` (2 or 4, set to 2) and every width derived from it are set in the package ``lw_pkg``.
 ``SLOTS`` = 64 / ``LANES`` is the number of cycles that one finger occupies in the datapath. Ports,
 protocols and registers are specified in the Limpet-WDM Interface.
 
-No synthesis, placement or timing run has been made for this design yet. Every size and margin
-below is derived by hand from the planned cell area and the kit's Liberty data, and is an estimate
-until the first synthesis and the sign-off runs replace it.
+The cell counts and the floorplan below come from the first synthesis and placement (the runs
+table, place-03 and place-04). The timing margins are derived by hand from the kit's Liberty data
+and remain estimates until the sign-off runs replace them.
 
 
 Function
@@ -242,9 +242,9 @@ final or does not pass, and otherwise when its record leaves the buffer. At a fi
 ``dsp_ready`` is high only if ``ENABLE`` is 1 and fewer than four entries are held, so the record
 buffer never overflows and ``sm_ready`` can stall the input only between fingers.
 
-A final finger holds its entry from beat 0 to its record, which is 15 + 39 = 54 cycles at
-``LANES`` 4 and 30 + 55 = 85 cycles at ``LANES`` 2. Back-to-back final fingers arrive every 16 or
-32 cycles, so they need ceil(54 / 16) = 4 entries at four lanes and ceil(85 / 32) = 3 at two. The
+A final finger holds its entry from beat 0 to its record, which is 30 + 55 = 85 cycles at
+``LANES`` 2 and 15 + 38 = 53 cycles at ``LANES`` 4. Back-to-back final fingers arrive every 32 or
+16 cycles, so they need ceil(85 / 32) = 3 entries at two lanes and ceil(53 / 16) = 4 at four. The
 buffer has four entries at both lane counts.
 
 FHT
@@ -261,23 +261,30 @@ lane, one slot per cycle when available.
 Banks
 -----
 
-Each ``lw_bank`` runs a four-cycle read-modify-write.
+Each ``lw_bank`` runs a four-stage read-modify-write.
 
 .. list-table:: Read-modify-write
    :header-rows: 1
 
-   * - cycle
+   * - stage
+     - register
      - action
    * - 1
-     - request register, port A reads at the address unless the pass is first
+     - request register
+     - takes the address, energies and flags, and enables a port A read unless the pass is first
    * - 2
-     - read register beside the macro captures port A's data
+     - SRAM
+     - port A reads the word
    * - 3
-     - sum register takes the energies for a first pass, else the per-half saturating sum of the
-       read data and the energies
+     - read register
+     - stands beside the macro and captures port A's data
    * - 4
-     - port B writes the sum unless the pass is last, and a last pass puts the sum on the return
-       output instead
+     - sum register
+     - takes the energies for a first pass, else the per-half saturating sum of the read data and
+       the energies
+
+The sum register drives port B and the return data. Port B writes the sum at the next edge unless
+the pass is last, and a last pass sends the sum to the search instead.
 
 A finger with expected count 1 is first and last at once, so it neither reads nor writes, and its
 energies go straight to the search. The next finger of a user after a last finger is again a first
@@ -287,11 +294,15 @@ contents from before a reset never reach an output.
 Search
 ------
 
-The return path ORs the even banks into word 0 and the odd banks into word 1 at ``LANES`` 4, and
-all banks into word 0 at ``LANES`` 2. It is registered at the search. The search keeps the running
-peak with its index and the twelve conditional maxima over the ``SLOTS`` returned slots of a final
-pass, forms the metrics in the following stages and writes the record into the buffer. The
-``sm_`` outputs come from registers and keep their values while ``sm_valid`` is low.
+The return path has two register stages. In the middle of each half, the banks of that half
+(0, 1, 4 and 5 west, 2, 3, 6 and 7 east) are ORed into a register, the even banks into word 0 and
+the odd banks into word 1 at ``LANES`` 4, and every bank into word 0 at ``LANES`` 2. A centre
+register at the search then takes the half that holds data. The search keeps the running peak with
+its index and the twelve conditional maxima over the ``SLOTS`` returned slots of a final pass,
+forms the metrics and writes the record into the buffer. A record uses the ``METRIC_SHIFT`` in
+force when its metrics are computed, after the last returned slot of its final finger, so a write
+that lands while a final pass is in flight can apply to that record or to the next one. The ``sm_``
+outputs come from registers and keep their values while ``sm_valid`` is low.
 
 Latency
 -------
@@ -300,24 +311,18 @@ The latency is counted in cycles from the edge that accepts the last beat of a u
 to the first edge with ``sm_valid`` high, with ``sm_ready`` high and the record buffer empty. The
 FHT drains on its own, so the following fingers do not change it.
 
-.. list-table:: Latency budget
+.. list-table:: Latency
    :header-rows: 1
 
    * - stage
-     - ``LANES`` 4
      - ``LANES`` 2
-   * - ingress register
+     - ``LANES`` 4
+   * - ingress, beat 15 to the last FHT input slot
      - 1
-     - 1
-   * - FHT drain (``SLOTS``)
-     - 16
-     - 32
-   * - FHT pipeline
-     - 6
-     - 6
-   * - energy
-     - 3
-     - 3
+     - 0
+   * - FHT and energy, last input slot to last energy
+     - 40
+     - 24
    * - distribution
      - 3
      - 3
@@ -330,21 +335,52 @@ FHT drains on its own, so the following fingers do not change it.
    * - search and metrics
      - 3
      - 3
-   * - record register
+   * - record buffer, ``sm_valid`` set
+     - 1
+     - 1
+   * - edge that sees ``sm_valid`` high
      - 1
      - 1
    * - total
-     - 39
      - 55
+     - 38
    * - limit, 28 + 64 / ``LANES``
-     - 44
      - 60
+     - 44
 
-The total is 23 + ``SLOTS``, so 5 cycles are left at either lane count.
+At ``LANES`` 2 the accepting edge loads the first slot of beat 15, and the second slot follows one
+cycle later. The FHT and energy figures were measured in the unit testbench of ``lw_fht`` with
+``lw_energy``, and the 13 cycles from the last energy to ``sm_valid`` in the unit testbench of
+``lw_distrib``, the banks and ``lw_search``. This leaves 5 cycles at ``LANES`` 2 and 6 at
+``LANES`` 4. The totals are sums of unit measurements until the latency run of the top-level
+testbench (``test=latency``) reports them.
 
 
 Lanes and banks
 ===============
+
+``LANES`` is set to 2 because that lane count comes nearest the planned 32,000 cells. Both lane
+counts were synthesized and placed with the same flow. The synthesized counts leave out the buffers
+that ABC inserts, and the placed counts include the scan flops and the repair buffers.
+
+.. list-table:: Cell counts at both lane counts
+   :header-rows: 1
+
+   * - ``LANES``
+     - synthesized cells
+     - placed cells
+     - run
+   * - 2
+     - 37,705
+     - 41,584
+     - the runs table, place-04 (commit e8ed46f)
+   * - 4
+     - 47,307
+     - 51,478
+     - the runs table, place-03 (commit 903261c)
+
+At two lanes a finger takes 32 cycles, full load fills 16,384 of the 24,576 cycles of a Walsh
+symbol, and the latency bound is 28 + 32 = 60 cycles. ``LANES`` 4 remains supported.
 
 Energy k is stored in word pair p = k >> 1, in bits 15:0 for even k and bits 31:16 for odd k. FHT
 slot m yields ``LANES`` / 2 words, and word w of the slot (w = 0 to ``LANES`` / 2 - 1) holds k =
@@ -529,12 +565,16 @@ user's count then falls one short, and the next finger with the other parity sta
 The loss costs one record, and the user is aligned again from the next Walsh symbol.
 
 Disabled users. A finger for a user whose expected count is 0 is accepted at the normal rate,
-looked up, counted and captured as an error. Its credit is released at the lookup, and the finger
-stops at ``lw_energy``.
+looked up, counted and captured as an error. Its lookup returns pass 0 and leaves the entry
+unchanged. Its credit is released at the lookup, and the finger stops at ``lw_energy``.
 
 Table changes. A write that disables a user or enables a disabled one takes effect at once and
 restarts the user. A write to an enabled user is held as pending and installed by the user's next
 first finger, so every record combines the fingers of one Walsh symbol at one scale and count.
+Table writes are registered and applied one cycle after the request. An admission has the entry
+update first, so a write that meets an admission of the same user waits one cycle and lands after
+it. This gives the same final state as the merge rule in the Limpet-WDM Interface, section
+Concurrent requests and special cases.
 
 Back pressure. With four entries held, ``dsp_ready`` stays low at the next finger boundary until a
 record leaves. Nothing inside the datapath stalls.
@@ -597,10 +637,13 @@ reset ports drive the resets directly.
 
 An input held low for 8 ``clk`` cycles is sampled low by at least 7 consecutive edges, whatever
 its phase, so it gives at least 7 cycles of internal core reset. Every core flop is cleared at
-the first of them. The core's previous-request flop resets to 1, so a request left high across the
-reset is never performed, and only the control domain can end that access, by seeing the reset.
-The control domain captures the core's reset state at every ``ctrl_clk`` edge, and 7 ``clk`` cycles
-contain at least three such edges, where one is needed.
+the first of them. The captured request and the previous-request flop both reset to 1, so a
+request left high across the reset shows no rising edge and is never performed, and only the
+control domain can end that access, by seeing the reset. The control domain captures the core's
+reset state at every ``ctrl_clk`` edge, and 7 ``clk`` cycles contain at least three such edges,
+where one is needed. In the unit testbench of ``lw_regs`` with ``lw_axi_slave``, ``rst_n`` low for
+2 ``clk`` cycles in every phase of an access was enough. The specified minimum stays 8 ``clk``
+cycles, and 4 ``ctrl_clk`` cycles for ``ctrl_rst_n``.
 
 An input held low for 4 ``ctrl_clk`` cycles gives at least 3 cycles (6 ``clk`` cycles) of internal
 control reset. The request falls at the first of them. A request captured by the core just before
@@ -701,12 +744,13 @@ A gate enable is a registered signal or a short function of registered signals. 
 for a register behind the same gate, which could stop the gate from opening to clear its own
 enable.
 
-At four lanes full load keeps the datapath busy for 512 x 16 / 24,576 = 1/3 of the cycles and
-partial load for 1/12. With P\ :sub:`idle` the idle power and P\ :sub:`busy` the extra power of a
-busy cycle, the idle limit of 15% of full load gives P\ :sub:`idle` below 0.05 / 0.85 = 5.9% of
-P\ :sub:`busy`, and the partial limit of 40% gives 0.05 / 0.6 = 8.3%. The idle limit binds, and it
-is the reason that the root gates stop whole subtrees. Apart from the power limits, at least 90% of
-the flops must be behind a clock gate.
+At two lanes full load keeps the datapath busy for 512 x 32 / 24,576 = 2/3 of the cycles and
+partial load for 1/6. With P\ :sub:`idle` the idle power and P\ :sub:`busy` the extra power of a
+busy cycle, the idle limit of 15% of full load gives P\ :sub:`idle` below 0.1 / 0.85 = 11.8% of
+P\ :sub:`busy`, and the partial limit of 40% gives 0.1 / 0.6 = 16.7%. At four lanes the busy
+fractions are 1/3 and 1/12, and the limits 5.9% and 8.3%. The idle limit binds at both lane
+counts, and it is the reason that the root gates stop whole subtrees. Apart from the power limits,
+at least 90% of the flops must be behind a clock gate.
 
 
 Floorplan
@@ -714,10 +758,10 @@ Floorplan
 
 The outline is a 4:1 rectangle, with the despreader on the north long edge, the deinterleaver on
 the south long edge and AXI on the west edge. Utilization is counted as standard cells and macros
-over the core area, as the floorplan and the sign-off count it, and is 53% at the first floorplan
-of the synthesized netlist. The standard-cell density in the core left beside the macros is
-reported with it. The cell area used here is the planned estimate of 0.7 mm\ :sup:`2`. The first
-synthesis replaces it, and the outline is fixed at RTL freeze.
+over the core area, as the floorplan and the sign-off count it, and the first floorplan of the
+synthesized netlist targets 53%. The standard-cell density in the core left beside the macros is
+reported with it. The figures below are from the first synthesis at ``LANES`` 2 (the runs table,
+place-04), and the outline is fixed at RTL freeze.
 
 .. list-table:: Derived sizes
    :header-rows: 1
@@ -725,70 +769,84 @@ synthesis replaces it, and the outline is fixed at RTL freeze.
    * - quantity
      - derivation
      - value
+   * - cell area
+     - synthesized, before scan replacement
+     - 647,628 um\ :sup:`2`
    * - SRAM area
      - 8 x 685.49 x 219.77 um
-     - 1.205 mm\ :sup:`2`
-   * - cell area
-     - planned estimate
-     - 0.70 mm\ :sup:`2`
-   * - core area
-     - (0.70 + 1.205) / 0.53
-     - 3.595 mm\ :sup:`2`
-   * - core at 4:1
-     - width = 4 x height
-     - 3,792 x 948 um
-   * - cell density beside the macros
-     - 0.70 / (3.595 - 1.205)
-     - 29%
-   * - bank row
-     - 4 x 685.49 + 2 x 20 + 400
-     - 3,182 x 219.77 um
-   * - end of each row
-     - (3,792 - 3,182) / 2
-     - 305 um
+     - 1,205,201 um\ :sup:`2`
+   * - core
+     - (647,628 + 1,205,201) / 0.53, height rounded to whole pairs of rows
+     - 3759.84 x 922.32 um (3.468 mm\ :sup:`2`)
+   * - die
+     - core with margins of 10.08 um in x and 11.34 um in y
+     - 3780.00 x 945.00 um (4:1)
+   * - utilization at the floorplan
+     - cells and macros over the core
+     - 53.43%
+   * - cell density beside the macros at the floorplan
+     - cells over the core less the macros
+     - 28.62%
+   * - utilization after placement
+     - with scan flops and repair buffers
+     - 57.53%
+   * - cell density beside the macros after placement
+     - with scan flops and repair buffers
+     - 34.91%
+   * - gap between the banks of a pair
+     - 705.60 - 10.08 - 685.49
+     - 10.03 um
+   * - centre gap
+     - 2388.48 - (705.60 + 685.49)
+     - 997.39 um
    * - central band height
-     - 948 - 2 x 219.77
-     - 508 um
+     - 710.64 - (11.34 + 219.77)
+     - 479.53 um
 
 Banks 0 to 3 stand west to east in a row along the north core edge, unmirrored (R0) with their pins
 facing south. Banks 4 to 7 stand below them along the south edge, mirrored (MX) with their pins
-facing north. In each row two banks stand on each side of a centre gap of 400 um, the two banks of a
-pair 20 um apart for their halos. Signals cannot cross a bank row from north to south, because
-Metal4 is blocked over the macros and Metal5 runs east-west, so the despreader and soft-metric pins
-sit in the centre gaps. The north gap holds 86 pins (``dsp_`` ports, ``clk``, ``rst_n``) and the
-south gap 67 (``sm_`` ports), both at a pitch of 4 um.
+facing north. In each row one pair of banks stands at the west core edge and one at the east core
+edge, which leaves the centre gap between the pairs. Signals cannot cross a bank row from north to
+south, because Metal4 is blocked over the macros and Metal5 runs east-west, so the despreader and
+soft-metric pins sit in the centre gaps. The north gap holds 86 pins (``dsp_`` ports, ``clk``,
+``rst_n``) and the south gap 67 (``sm_`` ports), both at a pitch of 4 um.
 
-.. list-table:: Bank placement (x from the west core edge)
+.. list-table:: Bank placement (lower-left corner from the die origin)
    :header-rows: 1
 
    * - banks
      - row
      - orientation
      - x
+     - y
    * - 0, 4
      - north, south
      - R0, MX
-     - 305.0 to 990.5 um
+     - 10.08 um
+     - 710.64, 11.34 um
    * - 1, 5
      - north, south
      - R0, MX
-     - 1,010.5 to 1,696.0 um
+     - 705.60 um
+     - 710.64, 11.34 um
    * - 2, 6
      - north, south
      - R0, MX
-     - 2,096.0 to 2,781.5 um
+     - 2388.48 um
+     - 710.64, 11.34 um
    * - 3, 7
      - north, south
      - R0, MX
-     - 2,801.5 to 3,487.0 um
+     - 3084.00 um
+     - 710.64, 11.34 um
 
 ``lw_ingress``, ``lw_fht`` and ``lw_energy`` fill the centre below the north gap and ``lw_search``
 the centre above the south gap. Each ``lw_bank`` sits in the rows along its macro's pin edge.
 ``lw_distrib`` carries the energies east and west along the central band, with its middle registers
 about halfway to the outer banks, and the sums come back to the centre. ``lw_axi_slave``,
-``lw_regs`` and ``lw_user_table`` fill the west end and the west part of the central band, where
-the AXI, ``ctrl_clk``, ``ctrl_rst_n`` and test pins sit on the west edge. The centres of the outer
-banks are about 1.25 mm from the centre line.
+``lw_regs`` and ``lw_user_table`` fill the west part of the central band, where the AXI,
+``ctrl_clk``, ``ctrl_rst_n`` and test pins sit on the west edge. The centres of the outer banks are
+about 1.54 mm from the centre line.
 
 
 Power grid
@@ -858,8 +916,14 @@ minimum delay is 0.
 A path from a despreader input through the user-table lookup to ``dsp_ready`` would have 8.477 -
 3.4 - 3.4 - 0.25 = 1.43 ns, but needs about 4 ns (2.8 mm of wire to the table at the west end and
 back, a 128-to-1 multiplexer, a compare and the credit count). ``dsp_ready`` is therefore a register
-whose next value is decided from registered state, the lookup runs in the cycles after beat 0, and
-no path runs from any input port to ``dsp_ready``. For the same reason no path runs from
-``sm_ready`` to an ``sm_`` output (8.477 - 3.8 - 3.8 - 0.25 = 0.63 ns). An AXI path from input to
-output would have 16.954 - 9.3 - 9.3 - 0.25 = -1.90 ns, so every AXI output is decided from
-registers and no ready waits on a valid in the same cycle.
+output, the lookup runs in the cycles after beat 0, and no ``dsp_`` data, tag or lookup path
+reaches it. Its next value does read ``dsp_valid`` and ``dsp_last`` through a few gates, to stop at
+a short finger's ``dsp_last`` and to end a discard. The path from ``dsp_valid`` to the
+``dsp_ready`` flop is 9 cells and had more than 2.8 ns of slack at placement (the runs table,
+place-04). A path from ``sm_ready`` to an ``sm_`` output would have 8.477 - 3.8 - 3.8 - 0.25 =
+0.63 ns, so none exists. An AXI path from input to output would have
+16.954 - 9.3 - 9.3 - 0.25 = -1.90 ns, so every AXI output is decided from registers and no ready
+waits on a valid in the same cycle.
+
+At placement, with ideal clocks, the slow-corner WNS was +0.87 ns (the runs table, place-04). The
+worst path runs from the user table's one-hot select to an entry's expected count.
