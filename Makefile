@@ -34,6 +34,7 @@ endef
 COMMON := flow/common.tcl flow/kit.tcl flow/settings.tcl
 
 .PHONY: all synth floorplan macros pins scan pdn global-place repair detail-place report \
+  chains cts cts-repair global-route antennas detail-route fill route final gds \
   synth-lanes check-floorplan check-faults picture bench function bench-other-lanes early ci clean FORCE
 .DEFAULT_GOAL := all
 FORCE:
@@ -83,6 +84,25 @@ $(eval $(call stage,pdn,6_pdn,pdn,,$(BUILD)/5_scan.odb))
 $(eval $(call stage,global-place,7_global_place,global_place,,$(BUILD)/6_pdn.odb))
 $(eval $(call stage,repair,8_repair,repair,$(FUNC_SDC),$(BUILD)/7_global_place.odb))
 $(eval $(call stage,detail-place,9_placed,detail_place,,$(BUILD)/8_repair.odb))
+$(eval $(call stage,chains,10_chains,scan_chains,,$(BUILD)/9_placed.odb))
+$(eval $(call stage,cts,11_cts,clock_tree,$(FUNC_SDC),$(BUILD)/10_chains.odb))
+$(eval $(call stage,cts-repair,12_cts_repair,cts_repair,$(FUNC_SDC),$(BUILD)/11_cts.odb))
+$(eval $(call stage,global-route,13_global_route,global_route,$(FUNC_SDC),$(BUILD)/12_cts_repair.odb))
+$(eval $(call stage,antennas,14_antennas,antennas,$(FUNC_SDC),$(BUILD)/13_global_route.odb))
+$(eval $(call stage,detail-route,15_routed,detail_route,,$(BUILD)/14_antennas.odb))
+$(eval $(call stage,fill,16_fill,fill,,$(BUILD)/15_routed.odb))
+route: $(BUILD)/15_routed.odb
+
+# final database, def and netlist, and the gds streamed from them with the kit's layouts
+final: $(BUILD)/final.odb
+$(STAMPS)/final.hash: FORCE
+	$(call stamp,flow/final.tcl $(COMMON),)
+$(BUILD)/final.odb: $(STAMPS)/final.hash $(BUILD)/16_fill.odb
+	$(call TIMED,final) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
+	$(call TIMED,gds) $(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
 
 # timing at the slow corner after placement, both modes read
 report: $(BUILD)/timing_func.rpt $(BUILD)/timing_shift.rpt
@@ -128,7 +148,7 @@ OTHER_BENCH := build/lanes$(OTHER_LANES)_bench
 bench-other-lanes:
 	rm -rf $(OTHER_BENCH)
 	mkdir -p $(OTHER_BENCH)
-	cp -r rtl tb signoff doc model design.json $(OTHER_BENCH)/
+	cp -r rtl tb signoff doc model constraints design.json $(OTHER_BENCH)/
 	sed -i -E 's/(localparam int LANES = )[0-9]+;/\1$(OTHER_LANES);/' $(OTHER_BENCH)/rtl/lw_pkg.sv
 	grep -q 'localparam int LANES = $(OTHER_LANES);' $(OTHER_BENCH)/rtl/lw_pkg.sv
 	cd $(OTHER_BENCH) && $(SIGNOFF) --only design,bench --out signoff_out

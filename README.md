@@ -1,0 +1,68 @@
+# Limpet-WDM
+
+Limpet-WDM is the reverse-link noncoherent Walsh demodulator of one carrier in a CDMA base-station
+channel card. For every finger it correlates the 64 received Walsh chips against all 64 Walsh codes
+in a two-lane fast Hadamard transform, squares and scales the correlations, and combines each user's
+fingers in eight two-port SRAM banks. When a user's last finger of a Walsh symbol arrives, it sends
+the hard decision, the peak energy and six soft metrics to the deinterleaver. An AXI4-Lite slave on
+the half-rate control clock programs the 128-entry user table. The block is one level,
+`limpet_wdm`, implemented flat on IHP SG13G2 at 117.96 MHz with the project's own Yosys and
+OpenROAD flow.
+
+![placed floorplan](doc/placed.png)
+
+The picture is the placed floorplan of run place-04 (`make picture`): banks 0 to 3 along the north
+edge and 4 to 7 along the south edge with their pins toward the centre band, each bank's
+read-modify-write logic (blue) along its pin edge, the transform (red) and the energy lanes (orange)
+below the north centre gap, the search (purple) above the south centre gap, and the user table
+(teal) and register units (brown) toward the west end.
+
+## Targets and results
+
+Figures from runs are named by run and commit; runs/runs.rst holds the table of runs.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock, slow corner, OCV 5%, 250 ps uncertainty | 8.477 ns, WNS >= 0 | +0.87 ns after placement, ideal clocks | place-04, e8ed46f |
+| placement timing goal of this milestone | WNS no worse than -0.42 ns | +0.87 ns | place-04, e8ed46f |
+| size | about 32,000 cells | 37,705 synthesized, 41,584 placed (LANES 2) | place-04, e8ed46f |
+| starting utilization, cells and macros over the core | 53% | 53.43% (57.53% after placement) | place-04, e8ed46f |
+| outline | 4:1 | die 3780.00 x 945.00 um, core 3759.84 x 922.32 um | place-04, e8ed46f |
+| throughput | one finger per 64/LANES cycles | 32 cycles per finger at LANES 2 (`FIGURE finger_cycles`) | bench test=workload, 692cd5c |
+| latency, last beat to soft metrics | at most 28 + 64/LANES = 60 cycles | 55 cycles | bench test=latency, 692cd5c |
+| hold, both corners | WNS >= 0 | not yet timed with a clock tree | open |
+| standard-cell power, idle / partial / full | at most 15% / 40% of full load | not yet measured | open |
+| flops behind clock gates | at least 90% | not yet measured on a netlist | open |
+| static IR drop | 3% per rail | not yet analysed | open |
+| DRC, LVS | clean | not yet routed | open |
+
+## State
+
+Closed in this milestone: the specification (doc/plan.rst), the interface (doc/interface.rst), the
+review table (doc/design_review.rst), the bit-exact reference model with hand-worked cases, the full
+RTL at LANES 2 (LANES 4 also elaborates and passes the bench), the self-checking testbench, the
+constraints for the `func` and `shift` modes, and the flow from RTL through detailed placement with
+a designed floorplan, macro and pin placement, scan-flop replacement and the power grid.
+
+Open, in the order they will be taken up: scan chain stitching, clock trees, routing, GDS and the
+full sign-off run in both modes, then the power figures, coverage and the RTL freeze. signoff/pending
+lists each open sign-off item with its figure.
+
+## Tools
+
+The flow needs Yosys (with read_slang), OpenROAD, OpenSTA, KLayout with its Python module, Verilator,
+Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. Sign-off is the `signoff` command installed on the
+build machine; only its SIGNOFF PASS counts as signed off, and the project writes no checks of its
+own in its place.
+
+## Use
+
+    make                    # RTL to the placed database in build/limpet_wdm
+    make synth-lanes        # cell counts at both lane counts
+    make check-floorplan    # floorplan and settings against the targets
+    make bench              # the testbench through signoff
+    make model-check        # the reference model against the hand-worked cases
+    make ci                 # the test command: what continuous integration runs
+
+`build/` is a link to a folder outside the checkout. Stages rerun when the content of their inputs
+changes.
