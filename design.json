@@ -62,7 +62,8 @@
       "+test=table",
       "+test=axi",
       "+test=framing",
-      "+test=cases"
+      "+test=cases",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

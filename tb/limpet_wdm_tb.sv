@@ -24,17 +24,6 @@ module limpet_wdm_tb;
   localparam bit [11:0] REG_CAPTURE = 12'h030;
 
   typedef struct {
-    int user;
-    int finger;
-    bit parity;
-    chips_t chip_i;
-    chips_t chip_q;
-    int beats;
-    int pause_at;
-    int pause_cycles;
-  } finger_t;
-
-  typedef struct {
     record_t record;
     record_t alternate;
     bit has_alternate;
@@ -246,7 +235,8 @@ module limpet_wdm_tb;
     return record;
   endfunction
 
-  // core reset seen at the port: the model restarts, records in flight may or may not still leave
+  // core reset seen at the port
+  // The model restarts. Records already in flight may still leave in the two cycles before the synchronized reset, so they become optional.
   function automatic void on_core_reset();
     model.core_reset();
     while (expect_queue.size() > 0)
@@ -482,55 +472,6 @@ module limpet_wdm_tb;
       sm_ready <= ($urandom_range(99) < ready_percent);
   end
 
-  // despreader stimulus
-  function automatic byte clip(int value);
-    if (value > 127)
-      return 127;
-    if (value < -128)
-      return -128;
-    return byte'(value);
-  endfunction
-
-  function automatic finger_t plain_finger(int user, int slot, bit parity);
-    finger_t finger;
-    finger.user = user;
-    finger.finger = slot;
-    finger.parity = parity;
-    finger.beats = BEATS;
-    finger.pause_at = -1;
-    finger.pause_cycles = 0;
-    for (int n = 0; n < CHIPS; n++) begin
-      finger.chip_i[n] = 0;
-      finger.chip_q[n] = 0;
-    end
-    return finger;
-  endfunction
-
-  // walsh code with a random split between I and Q, plus noise
-  function automatic finger_t coded_finger(int user, int slot, bit parity, int code, int level, int noise = 20);
-    finger_t finger = plain_finger(user, slot, parity);
-    int amplitude_i = $urandom_range(0, level);
-    int amplitude_q = level - amplitude_i;
-    if ($urandom_range(1))
-      amplitude_i = -amplitude_i;
-    if ($urandom_range(1))
-      amplitude_q = -amplitude_q;
-    for (int n = 0; n < CHIPS; n++) begin
-      finger.chip_i[n] = clip(amplitude_i * walsh(code, n) + int'($urandom_range(0, 2 * noise)) - noise);
-      finger.chip_q[n] = clip(amplitude_q * walsh(code, n) + int'($urandom_range(0, 2 * noise)) - noise);
-    end
-    return finger;
-  endfunction
-
-  function automatic finger_t random_finger(int user, int slot, bit parity);
-    finger_t finger = plain_finger(user, slot, parity);
-    for (int n = 0; n < CHIPS; n++) begin
-      finger.chip_i[n] = byte'($urandom);
-      finger.chip_q[n] = byte'($urandom);
-    end
-    return finger;
-  endfunction
-
   function automatic void new_symbol_codes();
     for (int u = 0; u < USERS; u++) begin
       symbol_code[u] = $urandom_range(0, CHIPS - 1);
@@ -539,10 +480,11 @@ module limpet_wdm_tb;
   endfunction
 
   function automatic finger_t symbol_finger(int user, int index, bit parity);
-    return coded_finger(user, (4 * user + index) % 512, parity, symbol_code[user], symbol_level[user]);
+    return finger_maker::coded(user, (4 * user + index) % 512, parity, symbol_code[user], symbol_level[user]);
   endfunction
 
-  // despreader driver: callers queue fingers, one process drives them; inputs change 1 ps after an edge
+  // despreader driver
+  // Callers queue fingers and one process drives them. Inputs change 1 ps after an edge to keep clear of the sampling edge.
   finger_t finger_queue [$];
   int fingers_queued = 0;
   int fingers_driven = 0;
@@ -594,7 +536,7 @@ module limpet_wdm_tb;
 
   // after every core reset the ingress drops beats up to the next dsp_last, so one beat ends that state
   task automatic flush_discard();
-    finger_t finger = plain_finger(0, 0, 0);
+    finger_t finger = finger_maker::plain(0, 0, 0);
     finger.beats = 1;
     send_finger(finger);
   endtask
@@ -797,7 +739,8 @@ module limpet_wdm_tb;
       fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", address, data & mask, expected & mask));
   endtask
 
-  // accesses that may meet a core reset: SLVERR must leave no effect, so retry until OKAY
+  // accesses that may meet a core reset
+  // SLVERR must leave no effect, so the access is repeated until it answers OKAY.
   task automatic reg_write_retry(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
     int response;
     for (int attempt = 0; attempt < 20; attempt++) begin
@@ -891,7 +834,7 @@ module limpet_wdm_tb;
     ctrl_rst_n <= 1;
   endtask
 
-  // one Walsh symbol of fingers, user-major or finger-major, with optional idle between fingers
+  // one Walsh symbol of fingers
   task automatic send_symbol(int users [$], int fingers, bit parity, bit finger_major, int idle_between = 0);
     new_symbol_codes();
     if (finger_major) begin
@@ -915,7 +858,7 @@ module limpet_wdm_tb;
       users.push_back(u);
   endfunction
 
-  // load runs: bursts of back-to-back fingers, four users each, finger-major inside a burst
+  // bursts of four users, finger-major, for the load runs
   task automatic load_symbol(int user_count, int burst_period);
     int start = cycle;
     new_symbol_codes();
@@ -971,7 +914,7 @@ module limpet_wdm_tb;
 
   // final finger, then a chosen follower, then an empty pipeline before the next case
   task automatic latency_case(int user, finger_t follower, bit send_follower);
-    send_finger(coded_finger(user, user, 0, $urandom_range(0, 63), 40));
+    send_finger(finger_maker::coded(user, user, 0, $urandom_range(0, 63), 40));
     if (send_follower)
       send_finger(follower);
     drain(600);
@@ -988,33 +931,33 @@ module limpet_wdm_tb;
 
     // alone, back to back, paused early, paused late, short, gaps
     latency_case(0, follower, 0);
-    latency_case(1, coded_finger(40, 80, 0, 7, 30), 1);
-    follower = coded_finger(40, 81, 0, 7, 30);
+    latency_case(1, finger_maker::coded(40, 80, 0, 7, 30), 1);
+    follower = finger_maker::coded(40, 81, 0, 7, 30);
     follower.pause_at = 2;
     follower.pause_cycles = 40;
     latency_case(2, follower, 1);
-    follower = coded_finger(40, 82, 0, 7, 30);
+    follower = finger_maker::coded(40, 82, 0, 7, 30);
     follower.pause_at = 1;
     follower.pause_cycles = 90;
     latency_case(3, follower, 1);
-    follower = coded_finger(40, 83, 0, 7, 30);
+    follower = finger_maker::coded(40, 83, 0, 7, 30);
     follower.pause_at = 9;
     follower.pause_cycles = 60;
     latency_case(4, follower, 1);
-    follower = coded_finger(40, 84, 0, 7, 30);
+    follower = finger_maker::coded(40, 84, 0, 7, 30);
     follower.beats = 6;
     latency_case(5, follower, 1);
     gap_percent = 30;
-    latency_case(6, coded_finger(40, 85, 0, 7, 30), 1);
+    latency_case(6, finger_maker::coded(40, 85, 0, 7, 30), 1);
     gap_percent = 0;
 
     // last of four fingers, followed by a paused finger
     for (int f = 0; f < 3; f++)
-      send_finger(coded_finger(41, 164 + f, 0, 12, 30));
-    follower = coded_finger(40, 86, 0, 7, 30);
+      send_finger(finger_maker::coded(41, 164 + f, 0, 12, 30));
+    follower = finger_maker::coded(40, 86, 0, 7, 30);
     follower.pause_at = 3;
     follower.pause_cycles = 50;
-    send_finger(coded_finger(41, 167, 0, 12, 30));
+    send_finger(finger_maker::coded(41, 167, 0, 12, 30));
     send_finger(follower);
     drain(600);
 
@@ -1037,7 +980,7 @@ module limpet_wdm_tb;
       send_finger(symbol_finger(u, 0, 0));
     drain();
 
-    // four fingers each, finger-major: the last quarter are all finals
+    // four fingers each, finger-major, so the last quarter are all finals
     program_users(0, USERS, 4);
     user_range(users, 0, USERS);
     send_symbol(users, 4, 1, 1);
@@ -1058,7 +1001,7 @@ module limpet_wdm_tb;
       program_user(u, 2, 9);
     set_control(1, 8);
 
-    // held low: the input must stop at a finger boundary with four records held
+    // held low until the input stops at a finger boundary
     ready_hold_low = 1;
     fork
       begin
@@ -1103,7 +1046,7 @@ module limpet_wdm_tb;
     check_counters();
   endtask
 
-  // background despreader for the reset runs: user-major symbols to users 0..15, four fingers each
+  // background traffic for the reset runs
   bit traffic_stop = 0;
   int traffic_symbol = 0;
 
@@ -1144,12 +1087,12 @@ module limpet_wdm_tb;
     end
   endtask
 
-  // reset in one cycle of a core-register write; kind 0 control, 1 core, 2 both
+  // reset in one cycle of a core-register write (kind 0 control, 1 core, 2 both)
   task automatic reset_in_access(int kind, int offset);
     int response;
     bit [31:0] data;
     bit [31:0] written = {19'b0, 5'($urandom_range(1, 6)), 4'b0, 4'($urandom_range(0, 15))};
-    finger_t finger = coded_finger(101, 404, 0, $urandom_range(0, 63), 40);
+    finger_t finger = finger_maker::coded(101, 404, 0, $urandom_range(0, 63), 40);
 
     align_ctrl();
     fork
@@ -1337,7 +1280,7 @@ module limpet_wdm_tb;
       axi_write(user_address(user), written, 4'hF, response);
       begin
         wait_cycles(delay);
-        send_finger(coded_finger(user, 300, 0, 21, 45));
+        send_finger(finger_maker::coded(user, 300, 0, 21, 45));
       end
     join
     if (response != OKAY)
@@ -1348,7 +1291,7 @@ module limpet_wdm_tb;
     model.write_user(user, written, 4'hF);
 
     // the next finger installs any pending scale, which brings both orders together
-    send_finger(coded_finger(user, 301, 0, 22, 45));
+    send_finger(finger_maker::coded(user, 301, 0, 22, 45));
     drain(600);
     reg_check(user_address(user));
   endtask
@@ -1404,7 +1347,7 @@ module limpet_wdm_tb;
     // expected above sixteen
     program_user(52, 20, 11);
     for (int f = 0; f < 21; f++)
-      send_finger(coded_finger(52, f, 0, 33, 20));
+      send_finger(finger_maker::coded(52, f, 0, 33, 20));
     drain();
     reg_check(user_address(52));
 
@@ -1611,7 +1554,7 @@ module limpet_wdm_tb;
     check_counters();
     reg_write(REG_CAPTURE, 0, 4'hF);
 
-    // single-finger user: short at beat 14 and 15, long by one, with a short follower at once
+    // single-finger user, short by one, long by one and very short
     finger = symbol_finger(9, 0, 0);
     finger.beats = 15;
     send_finger(finger);
@@ -1641,7 +1584,7 @@ module limpet_wdm_tb;
     drain();
     check_counters();
 
-    // a core reset in mid-finger loses the first finger; the next parity realigns the user
+    // first finger lost to a core reset, realigned by parity
     new_symbol_codes();
     fork
       send_finger(symbol_finger(5, 0, 0));
@@ -1680,29 +1623,15 @@ module limpet_wdm_tb;
   endtask
 
   task automatic send_constant(int user, int chip_i, int chip_q);
-    finger_t finger = plain_finger(user, user, 0);
-    for (int n = 0; n < CHIPS; n++) begin
-      finger.chip_i[n] = byte'(chip_i);
-      finger.chip_q[n] = byte'(chip_q);
-    end
-    send_finger(finger);
+    send_finger(finger_maker::constant(user, chip_i, chip_q));
   endtask
 
   task automatic send_spike(int user, int chip_i, int chip_q);
-    finger_t finger = plain_finger(user, user, 0);
-    finger.chip_i[0] = byte'(chip_i);
-    finger.chip_q[0] = byte'(chip_q);
-    send_finger(finger);
+    send_finger(finger_maker::spike(user, chip_i, chip_q));
   endtask
 
-  // sum of walsh codes with given amplitudes on I
   task automatic send_codes(int user, int code_a, int level_a, int code_b, int level_b, int level_q = 0);
-    finger_t finger = plain_finger(user, user, 0);
-    for (int n = 0; n < CHIPS; n++) begin
-      finger.chip_i[n] = clip(level_a * walsh(code_a, n) + level_b * walsh(code_b, n));
-      finger.chip_q[n] = clip(level_q * walsh(code_a, n));
-    end
-    send_finger(finger);
+    send_finger(finger_maker::codes(user, code_a, level_a, code_b, level_b, level_q));
   endtask
 
   task automatic test_cases();
@@ -1832,9 +1761,112 @@ module limpet_wdm_tb;
       reg_check(user_address(u));
   endtask
 
+  // one process per run keeps each generated coroutine small
+  localparam string TESTS [12] = '{"workload", "idle", "partial", "latency", "finals", "backpressure", "resets", "table",
+                                   "axi", "framing", "cases", "random"};
+  bit test_started = 0;
+  bit test_finished = 0;
+  bit known_test;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "idle") begin
+      test_idle();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "partial") begin
+      test_partial();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "latency") begin
+      test_latency();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "finals") begin
+      test_finals();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "resets") begin
+      test_resets();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "table") begin
+      test_table();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "axi") begin
+      test_axi();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "framing") begin
+      test_framing();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "cases") begin
+      test_cases();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      test_finished = 1;
+    end
+  end
+
   // watchdog
   initial begin
-    int limit_cycles = 400000;
+    int limit_cycles = 150000;
     void'($value$plusargs("watchdog=%d", limit_cycles));
     #(period_ns * limit_cycles);
     $display("BENCH FAIL: watchdog after %0d cycles in test %s", cycle, test_name);
@@ -1855,21 +1887,16 @@ module limpet_wdm_tb;
     wait_cycles(6);
     flush_discard();
 
-    case (test_name)
-      "workload": test_workload();
-      "idle": test_idle();
-      "partial": test_partial();
-      "latency": test_latency();
-      "finals": test_finals();
-      "backpressure": test_backpressure();
-      "resets": test_resets();
-      "table": test_table();
-      "axi": test_axi();
-      "framing": test_framing();
-      "cases": test_cases();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    known_test = 0;
+    foreach (TESTS[i])
+      if (test_name == TESTS[i])
+        known_test = 1;
+    if (known_test) begin
+      test_started = 1;
+      wait (test_finished);
+    end else begin
+      fail($sformatf("unknown test %s", test_name));
+    end
 
     drain();
     if (optional_queue.size() != 0)

@@ -101,6 +101,88 @@ package lw_tb_model;
                      r.metric[0], r.metric[1], r.metric[2], r.metric[3], r.metric[4], r.metric[5]);
   endfunction
 
+  typedef struct {
+    int user;
+    int finger;
+    bit parity;
+    chips_t chip_i;
+    chips_t chip_q;
+    int beats;
+    int pause_at;
+    int pause_cycles;
+  } finger_t;
+
+  // finger builders, kept in a class so that their chip loops stay out of line
+  class finger_maker;
+
+    static function byte clip(int value);
+      if (value > 127)
+        return 127;
+      if (value < -128)
+        return -128;
+      return byte'(value);
+    endfunction
+
+    static function finger_t plain(int user, int slot, bit parity);
+      finger_t finger;
+      finger.user = user;
+      finger.finger = slot;
+      finger.parity = parity;
+      finger.beats = BEATS;
+      finger.pause_at = -1;
+      finger.pause_cycles = 0;
+      for (int n = 0; n < CHIPS; n++) begin
+        finger.chip_i[n] = 0;
+        finger.chip_q[n] = 0;
+      end
+      return finger;
+    endfunction
+
+    // walsh code with a random split between I and Q, plus noise
+    static function finger_t coded(int user, int slot, bit parity, int code, int level, int noise = 20);
+      finger_t finger = plain(user, slot, parity);
+      int amplitude_i = $urandom_range(0, level);
+      int amplitude_q = level - amplitude_i;
+      if ($urandom_range(1))
+        amplitude_i = -amplitude_i;
+      if ($urandom_range(1))
+        amplitude_q = -amplitude_q;
+      for (int n = 0; n < CHIPS; n++) begin
+        finger.chip_i[n] = clip(amplitude_i * walsh(code, n) + int'($urandom_range(0, 2 * noise)) - noise);
+        finger.chip_q[n] = clip(amplitude_q * walsh(code, n) + int'($urandom_range(0, 2 * noise)) - noise);
+      end
+      return finger;
+    endfunction
+
+    static function finger_t constant(int user, int chip_i, int chip_q);
+      finger_t finger = plain(user, user, 0);
+      for (int n = 0; n < CHIPS; n++) begin
+        finger.chip_i[n] = byte'(chip_i);
+        finger.chip_q[n] = byte'(chip_q);
+      end
+      return finger;
+    endfunction
+
+    // one chip, so every correlation is that chip
+    static function finger_t spike(int user, int chip_i, int chip_q);
+      finger_t finger = plain(user, user, 0);
+      finger.chip_i[0] = byte'(chip_i);
+      finger.chip_q[0] = byte'(chip_q);
+      return finger;
+    endfunction
+
+    // two codes on I, the first also on Q
+    static function finger_t codes(int user, int code_a, int level_a, int code_b, int level_b, int level_q);
+      finger_t finger = plain(user, user, 0);
+      for (int n = 0; n < CHIPS; n++) begin
+        finger.chip_i[n] = clip(level_a * walsh(code_a, n) + level_b * walsh(code_b, n));
+        finger.chip_q[n] = clip(level_q * walsh(code_a, n));
+      end
+      return finger;
+    endfunction
+
+  endclass
+
   class wdm_model;
 
     // user table
@@ -234,7 +316,7 @@ package lw_tb_model;
       return tag;
     endfunction
 
-    // combining once the finger's chips are all in; returns 1 when a record is due
+    // combining at the end of the finger, 1 when a record is due
     function bit complete(lookup_t tag, chips_t chip_i, chips_t chip_q, bit malformed);
       energies_t energy;
       if (malformed) begin
