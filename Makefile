@@ -141,7 +141,7 @@ SIGNOFF_OUT := build/signoff
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,mutants,goals --out $(SIGNOFF_OUT)/function
 
 # the bench at the other lane count, on a copy of the project with lw_pkg edited
 OTHER_BENCH := build/lanes$(OTHER_LANES)_bench
