@@ -30,6 +30,8 @@ Figures from runs are named by run and commit; runs/runs.rst holds the table of 
 | outline | 4:1 | die 3780.00 x 945.00 um, core 3759.84 x 922.32 um | place-04, e8ed46f |
 | throughput | one finger per 64/LANES cycles | 32 cycles per finger at LANES 2 (`FIGURE finger_cycles`) | bench test=workload, 692cd5c |
 | latency, last beat to soft metrics | at most 28 + 64/LANES = 60 cycles | 55 cycles | bench test=latency, 692cd5c |
+| the other lane count | LANES 4 elaborates and passes the bench | 12 runs pass, 16 cycles per finger, latency 38 of 44 | `make bench-other-lanes`, 44b862d |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (open), control bar met | `make function`, 44b862d |
 | hold, both corners | WNS >= 0 | not yet timed with a clock tree | open |
 | standard-cell power, idle / partial / full | at most 15% / 40% of full load | not yet measured | open |
 | flops behind clock gates | at least 90% | not yet measured on a netlist | open |
