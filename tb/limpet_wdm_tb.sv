@@ -12,6 +12,7 @@ module limpet_wdm_tb;
   localparam int OKAY = 0;
   localparam int SLVERR = 2;
   localparam int ABORTED = -1;
+  localparam int AXI_TIMEOUT = 2000;
 
   localparam bit [11:0] REG_ID = 12'h000;
   localparam bit [11:0] REG_CTRL_STATUS = 12'h004;
@@ -597,7 +598,7 @@ module limpet_wdm_tb;
       s_axi_wstrb = request.strobe;
       s_axi_awvalid = (request.address_delay == 0);
       s_axi_wvalid = (request.data_delay == 0);
-      while (!(address_taken && data_taken) && ctrl_rst_n) begin
+      while (!(address_taken && data_taken) && ctrl_rst_n && step < AXI_TIMEOUT) begin
         @(posedge ctrl_clk);
         if (s_axi_awvalid && s_axi_awready)
           address_taken = 1;
@@ -610,18 +611,24 @@ module limpet_wdm_tb;
       end
       s_axi_awvalid = 0;
       s_axi_wvalid = 0;
+      if (ctrl_rst_n && !(address_taken && data_taken))
+        fail($sformatf("write 0x%03h never taken", request.address));
 
       waited = 0;
+      step = 0;
       s_axi_bready = (request.response_delay == 0);
-      while (ctrl_rst_n && address_taken && data_taken && response == ABORTED) begin
+      while (ctrl_rst_n && address_taken && data_taken && response == ABORTED && step < AXI_TIMEOUT) begin
         @(posedge ctrl_clk);
         if (s_axi_bvalid && s_axi_bready)
           response = s_axi_bresp;
         else if (s_axi_bvalid)
           waited++;
+        step++;
         #1ps;
         s_axi_bready = (waited >= request.response_delay);
       end
+      if (ctrl_rst_n && response == ABORTED)
+        fail($sformatf("no write response for 0x%03h", request.address));
       s_axi_bready = 0;
       if (!ctrl_rst_n)
         response = ABORTED;
@@ -632,6 +639,7 @@ module limpet_wdm_tb;
 
   initial begin
     axi_request_t request;
+    int step;
     int waited;
     bit address_taken;
     int response;
@@ -645,17 +653,22 @@ module limpet_wdm_tb;
       address_taken = 0;
       s_axi_araddr = request.address;
       s_axi_arvalid = 1;
-      while (!address_taken && ctrl_rst_n) begin
+      step = 0;
+      while (!address_taken && ctrl_rst_n && step < AXI_TIMEOUT) begin
         @(posedge ctrl_clk);
         if (s_axi_arvalid && s_axi_arready)
           address_taken = 1;
+        step++;
         #1ps;
       end
       s_axi_arvalid = 0;
+      if (ctrl_rst_n && !address_taken)
+        fail($sformatf("read 0x%03h never taken", request.address));
 
       waited = 0;
+      step = 0;
       s_axi_rready = (request.response_delay == 0);
-      while (ctrl_rst_n && address_taken && response == ABORTED) begin
+      while (ctrl_rst_n && address_taken && response == ABORTED && step < AXI_TIMEOUT) begin
         @(posedge ctrl_clk);
         if (s_axi_rvalid && s_axi_rready) begin
           response = s_axi_rresp;
@@ -663,9 +676,12 @@ module limpet_wdm_tb;
         end else if (s_axi_rvalid) begin
           waited++;
         end
+        step++;
         #1ps;
         s_axi_rready = (waited >= request.response_delay);
       end
+      if (ctrl_rst_n && response == ABORTED)
+        fail($sformatf("no read response for 0x%03h", request.address));
       s_axi_rready = 0;
       if (!ctrl_rst_n)
         response = ABORTED;
@@ -789,6 +805,17 @@ module limpet_wdm_tb;
       program_user(u, expected, 7 + u % 5);
   endtask
 
+  // scales 5 to 10 or their four-bit complements, so each scale bit of each user is set in one run and clear in another
+  function automatic int spread_scale(int user, bit complement);
+    int scale = 5 + user % 6;
+    return complement ? 15 - scale : scale;
+  endfunction
+
+  task automatic program_spread(int expected, bit complement);
+    for (int u = 0; u < USERS; u++)
+      program_user(u, expected, spread_scale(u, complement));
+  endtask
+
   task automatic check_counters();
     reg_check(REG_FINGERS);
     reg_check(REG_RECORDS);
@@ -874,7 +901,7 @@ module limpet_wdm_tb;
   endtask
 
   task automatic test_workload();
-    program_users(0, USERS, 4);
+    program_spread(4, 0);
     set_control(1, 9);
     load_symbol(USERS, SYMBOL_CYCLES / (USERS / 4));
     drain();
@@ -889,7 +916,7 @@ module limpet_wdm_tb;
   endtask
 
   task automatic test_idle();
-    program_users(0, USERS, 4);
+    program_spread(4, 0);
     set_control(1, 9);
     wait_cycles(16);
     $display("FIGURE load_start_ns %0d", int'($realtime));
@@ -902,7 +929,7 @@ module limpet_wdm_tb;
   endtask
 
   task automatic test_partial();
-    program_users(0, USERS, 4);
+    program_spread(4, 1);
     set_control(1, 9);
     load_symbol(32, SYMBOL_CYCLES / 8);
     drain();
@@ -970,7 +997,7 @@ module limpet_wdm_tb;
 
   task automatic test_finals();
     int users [$];
-    program_users(0, USERS, 1);
+    program_spread(1, 1);
     set_control(1, 10);
     rate_check = 1;
 
@@ -1139,6 +1166,33 @@ module limpet_wdm_tb;
     drain(800);
   endtask
 
+  // core reset at a chosen cycle of a finger
+  task automatic reset_in_finger(int offset);
+    program_user(102, 2, 6 + offset % 4);
+    set_control(1, 7);
+    new_symbol_codes();
+    fork
+      send_finger(symbol_finger(102, 0, 0));
+      begin
+        wait_cycles(offset);
+        pulse_core_reset();
+      end
+    join
+    wait_cycles(2);
+    if (discarding)
+      flush_discard();
+
+    program_user(102, 2, 6 + offset % 4);
+    program_user(103, 1, 9);
+    set_control(1, 7);
+    send_finger(symbol_finger(102, 1, 1));
+    send_finger(symbol_finger(103, 0, 1));
+    send_finger(symbol_finger(102, 2, 1));
+    drain(600);
+    reg_check(user_address(102));
+    check_counters();
+  endtask
+
   task automatic test_resets();
     bit [31:0] data;
     int response;
@@ -1229,6 +1283,10 @@ module limpet_wdm_tb;
       for (int offset = 0; offset < 16; offset++)
         reset_in_access(kind, offset);
 
+    // reset in each cycle of a finger's first beats
+    for (int offset = 0; offset < 10; offset++)
+      reset_in_finger(offset);
+
     // from random states
     for (int trial = 0; trial < 4; trial++) begin
       int kind = $urandom_range(0, 2);
@@ -1296,6 +1354,46 @@ module limpet_wdm_tb;
     reg_check(user_address(user));
   endtask
 
+  task automatic check_table();
+    for (int u = 0; u < USERS; u++)
+      reg_check(user_address(u));
+  endtask
+
+  // every entry reads zero after a core reset, whatever it held
+  task automatic reset_and_check_table();
+    drain();
+    pulse_core_reset();
+    flush_discard();
+    for (int u = 0; u < USERS; u++)
+      reg_check_retry(user_address(u));
+    check_counters();
+  endtask
+
+  // counts of 17, 18, 20 and 24, so every user passes 16 arrivals and each count has a bit that the others lack
+  task automatic high_counts();
+    for (int u = 0; u < USERS; u++)
+      program_user(u, 16 + (1 << (u % 4)), 11 + (u / 4) % 4);
+    check_table();
+
+    new_symbol_codes();
+    for (int f = 0; f < 24; f++) begin
+      for (int u = 0; u < USERS; u++)
+        if (f < 16 + (1 << (u % 4)))
+          send_finger(symbol_finger(u, f, 1));
+      if (f == 17)
+        check_table();
+    end
+    drain();
+
+    // leave every field of every entry non-zero
+    for (int u = 0; u < USERS; u++)
+      send_finger(symbol_finger(u, 24, 1));
+    for (int u = 0; u < USERS; u++)
+      program_user(u, 1 + u % 7, 1 + u % 15);
+    drain();
+    check_table();
+  endtask
+
   task automatic test_table();
     int users [$];
     int scale = 3;
@@ -1346,8 +1444,11 @@ module limpet_wdm_tb;
 
     // expected above sixteen
     program_user(52, 20, 11);
-    for (int f = 0; f < 21; f++)
+    for (int f = 0; f < 21; f++) begin
       send_finger(finger_maker::coded(52, f, 0, 33, 20));
+      if (f == 17)
+        reg_check(user_address(52));
+    end
     drain();
     reg_check(user_address(52));
 
@@ -1392,6 +1493,11 @@ module limpet_wdm_tb;
         fail($sformatf("racing write outcome changed %0d times over the sweep", outcome_changes));
     end
     check_counters();
+
+    reset_and_check_table();
+    set_control(1, 9);
+    high_counts();
+    reset_and_check_table();
   endtask
 
   task automatic test_axi();
@@ -1481,6 +1587,26 @@ module limpet_wdm_tb;
     model_write(user_address(30), 32'h0000_0206, 4'hF);
     if (data != model.read_user(30))
       fail($sformatf("read waiting beside a write returned 0x%08h, expected 0x%08h", data, model.read_user(30)));
+
+    // address or data alone held while a read runs and ends
+    for (int step = 0; step < 16; step++) begin
+      int early = step % 8;
+      bit [11:0] address = user_address(40 + step);
+      bit [31:0] value = {19'b0, 5'(step % 5 + 1), 4'b0, 4'(step + 1)};
+      bit [31:0] expected = model_read(REG_CONTROL);
+      align_ctrl();
+      fork
+        axi_write(address, value, 4'hF, response, step < 8 ? early : 10, step < 8 ? 10 : early, 0);
+        axi_read(REG_CONTROL, data, read_response, 0);
+      join
+      if (response != OKAY || read_response != OKAY)
+        fail($sformatf("write held beside a read answered %0d and %0d", response, read_response));
+      else
+        model_write(address, value, 4'hF);
+      if (data != expected)
+        fail($sformatf("read beside a held write returned 0x%08h, expected 0x%08h", data, expected));
+      reg_check(address);
+    end
 
     // counters and error capture from traffic
     program_user(3, 2, 9);
@@ -1866,7 +1992,7 @@ module limpet_wdm_tb;
 
   // watchdog
   initial begin
-    int limit_cycles = 150000;
+    int limit_cycles = 250000;
     void'($value$plusargs("watchdog=%d", limit_cycles));
     #(period_ns * limit_cycles);
     $display("BENCH FAIL: watchdog after %0d cycles in test %s", cycle, test_name);
