@@ -31,7 +31,7 @@ Figures from runs are named by run and commit; runs/runs.rst holds the table of 
 | throughput | one finger per 64/LANES cycles | 32 cycles per finger at LANES 2 (`FIGURE finger_cycles`) | bench test=workload, 692cd5c |
 | latency, last beat to soft metrics | at most 28 + 64/LANES = 60 cycles | 55 cycles | bench test=latency, 692cd5c |
 | the other lane count | LANES 4 elaborates and passes the bench | 12 runs pass, 16 cycles per finger, latency 38 of 44 | `make bench-other-lanes`, 44b862d |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (open), control bar met | `make function`, 44b862d |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 18 of 20 | `make function`, 6eccb1e |
 | hold, both corners | WNS >= 0 | not yet timed with a clock tree | open |
 | standard-cell power, idle / partial / full | at most 15% / 40% of full load | not yet measured | open |
 | flops behind clock gates | at least 90% | not yet measured on a netlist | open |
@@ -45,6 +45,12 @@ review table (doc/design_review.rst), the bit-exact reference model with hand-wo
 RTL at LANES 2 (LANES 4 also elaborates and passes the bench), the self-checking testbench, the
 constraints for the `func` and `shift` modes, and the flow from RTL through detailed placement with
 a designed floorplan, macro and pin placement, scan-flop replacement and the power grid.
+
+Known weaknesses of the bench, from the mutant runs and read from the design: the value of the
+zero chips that pad a short finger is never seen at the ports, because a malformed finger's
+energies are forced to 0 (survivor 3); extra reads of an idle bank only reload a read register
+that nothing uses (survivor 96); and the LANES 2 half-beat flag without its reset is cleared inside
+the minimum reset length (survivor 103).
 
 Open, in the order they will be taken up: scan chain stitching, clock trees, routing, GDS and the
 full sign-off run in both modes, then the power figures, coverage and the RTL freeze. signoff/pending
