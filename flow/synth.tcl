@@ -37,7 +37,7 @@ hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 # flat netlist, cell names keep the instance path
 yosys rename -enumerate -pattern _%_
 flatten
-splitnets -ports
+splitnets
 opt_clean -purge
 insbuf -buf sg13g2_buf_1 A X
 check -assert -mapped

@@ -72,5 +72,19 @@ Routing columns stay empty until a run reaches global routing.
      - 41,584
      - `place-03 and place-04`_
 
+   * - route-01
+     - 6eccb1e and the stage scripts in the working tree
+     - 2
+     - GDS, then the whole sign-off run
+     - -3.53 (sign-off), +0.31 (flow)
+     - see record
+     - -0.153 (sign-off, slow)
+     - 0
+     - 0 router markers
+     - not kept
+     - see record
+     - `route-01`_
+
 .. _place-01 and place-02: place-01-02.rst
+.. _route-01: route-01.rst
 .. _place-03 and place-04: place-03-04.rst

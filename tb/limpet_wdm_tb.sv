@@ -152,6 +152,7 @@ module limpet_wdm_tb;
 
   // reset ages, in edges of each clock
   int core_reset_age = 0;
+  bit reset_acted = 0;
   int core_release_age = 0;
   int ctrl_reset_age = 0;
   int ctrl_release_age = 0;
@@ -380,6 +381,10 @@ module limpet_wdm_tb;
     end
     reset_window = !rst_n || core_release_age <= 2;
 
+    // outputs mean nothing until the synchronized reset has reached the core once
+    if (!rst_n && core_reset_age >= 3)
+      reset_acted = 1;
+
     // outputs held low in reset
     if ((!rst_n && core_reset_age >= 3) || (rst_n && core_release_age <= 2)) begin
       if (dsp_ready)
@@ -424,7 +429,7 @@ module limpet_wdm_tb;
                          expect_queue[0].record.user, latency, LATENCY_LIMIT));
       end
     end
-    if (sm_valid && sm_ready)
+    if (sm_valid && sm_ready && reset_acted)
       check_record();
     if (sm_valid && !sm_ready && rst_n && !reset_window && expect_queue.size() == 0 && optional_queue.size() == 0)
       fail("sm_valid with no record due");
