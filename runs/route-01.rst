@@ -44,7 +44,7 @@ final netlist, and which extraction did not annotate.
    * - check
      - route-01
    * - lock, design, size, placement, grid, antenna, macros, routing, corners, lvs, exceptions,
-       constrained, sdc, bench, coverage, mutants
+       constrained, sdc, bench, coverage, mutants, goals
      - pass
    * - slack
      - setup -3.53 ns (slow), hold -0.153 ns (slow), -0.002 ns (fast)
@@ -52,8 +52,8 @@ final netlist, and which extraction did not annotate.
      - fail, as above
    * - gatesim, rtl, structure, equiv, crossings, power, ir
      - could not run (netlist names)
-   * - drc
-     - see signoff/pending
+   * - drc (the kit's deck, 2,583 s)
+     - pass
 
 Unchecked: power and IR drop did not run, so no power figure exists yet; the scan chains were
 stitched but not simulated.

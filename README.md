@@ -32,11 +32,12 @@ Figures from runs are named by run and commit; runs/runs.rst holds the table of 
 | latency, last beat to soft metrics | at most 28 + 64/LANES = 60 cycles | 55 cycles | bench test=latency, 692cd5c |
 | the other lane count | LANES 4 elaborates and passes the bench | 12 runs pass, 16 cycles per finger, latency 38 of 44 | `make bench-other-lanes`, 44b862d |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 18 of 20 | `make function`, 6eccb1e |
-| hold, both corners | WNS >= 0 | not yet timed with a clock tree | open |
+| setup and hold after routing, sign-off extraction | WNS >= 0 | setup -3.53 ns, hold -0.153 ns (slow) and -0.002 ns (fast) | route-01, first routed database |
 | standard-cell power, idle / partial / full | at most 15% / 40% of full load | not yet measured | open |
 | flops behind clock gates | at least 90% | not yet measured on a netlist | open |
 | static IR drop | 3% per rail | not yet analysed | open |
-| DRC, LVS | clean | not yet routed | open |
+| LVS, routing, antennas, grid | clean | pass | route-01 |
+| DRC (the kit's deck) | clean | pass | route-01 |
 
 ## State
 
@@ -52,9 +53,12 @@ energies are forced to 0 (survivor 3); extra reads of an idle bank only reload a
 that nothing uses (survivor 96); and the LANES 2 half-beat flag without its reset is cleared inside
 the minimum reset length (survivor 103).
 
-Open, in the order they will be taken up: scan chain stitching, clock trees, routing, GDS and the
-full sign-off run in both modes, then the power figures, coverage and the RTL freeze. signoff/pending
-lists each open sign-off item with its figure.
+A first routed database with scan chains, clock trees, fill and a GDS went through the whole
+sign-off run (runs/route-01.rst). Bench, coverage, mutants, DRC, LVS, routing, antennas, grid and macros
+pass there. Setup misses by 3.53 ns, because the flow estimated wires at about half of what
+extraction gives, and slew, capacitance, port buffers and two clock nets named like a cell remain
+open; each stands in signoff/pending with its figure. The stages after placement are being brought
+into the committed flow, and the power figures, the RTL freeze and the outline follow them.
 
 ## Tools
 
