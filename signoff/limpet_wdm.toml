@@ -5,10 +5,14 @@ patience = 4
 # the control clock is the core clock divided at its source
 related_clocks = [["clk", "ctrl_clk"]]
 
+# the flow's build folder, so a run can judge another build: -D build=build/route
+[vars]
+build = "build/limpet_wdm"
+
 [files]
-synth = "build/limpet_wdm/1_synth.v"
-odb = "build/limpet_wdm/final.odb"
-gds = "build/limpet_wdm/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
