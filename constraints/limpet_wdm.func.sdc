@@ -50,11 +50,21 @@ set_output_delay {*}$ctrl_outside -max 9.3 $axi_outputs
 set_output_delay {*}$ctrl_outside -min 0.0 $axi_outputs
 
 # test
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
+# chains 0 to 14 hold clk flops and chain 15 the ctrl_clk flops, so each chain's
+# ports count from the clock of its flops
+set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max [expr {0.2 * 8.477}] $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
-set_output_delay {*}$outside -max [expr {0.2 * 8.477}] [get_ports {scan_out*}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out*}]
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$outside -max [expr {0.2 * 8.477}] $clk_scan_in
+set_input_delay {*}$outside -min 0.0 $clk_scan_in
+set_output_delay {*}$outside -max [expr {0.2 * 8.477}] $clk_scan_out
+set_output_delay {*}$outside -min 0.0 $clk_scan_out
+set_input_delay {*}$ctrl_outside -max [expr {0.2 * 16.954}] [get_ports {scan_in[15]}]
+set_input_delay {*}$ctrl_outside -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ctrl_outside -max [expr {0.2 * 16.954}] [get_ports {scan_out[15]}]
+set_output_delay {*}$ctrl_outside -min 0.0 [get_ports {scan_out[15]}]
 
 # resets
 set_input_delay {*}$outside -max [expr {0.2 * 8.477}] [get_ports rst_n]
@@ -62,12 +72,13 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 set_input_delay {*}$ctrl_outside -max [expr {0.2 * 16.954}] [get_ports ctrl_rst_n]
 set_input_delay {*}$ctrl_outside -min 0.0 [get_ports ctrl_rst_n]
 # rst_n is asynchronous and reaches only the first flop of its synchronizer, which
-# resolves any timing. the bound keeps the wire from the port within half a period.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 4.2
+# resolves any timing. once the tree is built the port's delay counts from the mean clock
+# arrival, so a bound of one period leaves the wire from the port about half of it.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 8.477
 # no hold relation exists to a source that is asynchronous to clk
 set_false_path -hold -from [get_ports rst_n]
 # ctrl_rst_n is asynchronous and reaches only the first flop of its synchronizer, which
-# resolves any timing. the bound keeps the wire from the port within half a period.
-set_max_delay -ignore_clock_latency -from [get_ports ctrl_rst_n] 8.4
+# resolves any timing. as for rst_n, the bound of one period counts from the clock source.
+set_max_delay -ignore_clock_latency -from [get_ports ctrl_rst_n] 16.954
 # no hold relation exists to a source that is asynchronous to ctrl_clk
 set_false_path -hold -from [get_ports ctrl_rst_n]

@@ -51,11 +51,23 @@ set_output_delay {*}$ctrl_outside -max $budget $axi_outputs
 set_output_delay {*}$ctrl_outside -min 0.0 $axi_outputs
 
 # test
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max $budget $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
-set_output_delay {*}$outside -max $budget [get_ports {scan_out*}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out*}]
+
+# scan chains
+# chains 0 to 14 shift clk flops and chain 15 the ctrl_clk flops, so each chain's
+# ports count from the clock of its flops
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$outside -max $budget $clk_scan_in
+set_input_delay {*}$outside -min 0.0 $clk_scan_in
+set_output_delay {*}$outside -max $budget $clk_scan_out
+set_output_delay {*}$outside -min 0.0 $clk_scan_out
+set_input_delay {*}$ctrl_outside -max $budget [get_ports {scan_in[15]}]
+set_input_delay {*}$ctrl_outside -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ctrl_outside -max $budget [get_ports {scan_out[15]}]
+set_output_delay {*}$ctrl_outside -min 0.0 [get_ports {scan_out[15]}]
 
 # resets
 set_input_delay {*}$outside -max $budget [get_ports rst_n]

@@ -8,7 +8,14 @@ set_thread_count $::env(THREADS)
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-foreach lib $slow_libs { read_liberty $lib }
+# a stage that sets corners before sourcing this file times hold at the fast corner too
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach lib $slow_libs { read_liberty -corner slow $lib }
+  foreach lib $fast_libs { read_liberty -corner fast $lib }
+} else {
+  foreach lib $slow_libs { read_liberty $lib }
+}
 
 # a constraint that matches nothing only warns in the timer, so any warning stops the flow
 proc read_constraints {sdc} {
@@ -29,10 +36,26 @@ proc check_constraints {} {
 }
 
 proc setup_timing {} {
-  global dont_use
+  global dont_use layer_rc via_resistance corner_capacitance
   set_dont_use $dont_use
-  set_wire_rc -signal -layer Metal3
-  set_wire_rc -clock -layer Metal5
+
+  # a session with one corner is the slow one. set_wire_rc -layer would take the lef's
+  # values at every corner, so the estimate's wires are given in figures.
+  foreach corner [expr {[info exists ::corners] ? $::corners : {slow}}] {
+    set option [expr {[info exists ::corners] ? [list -corner $corner] : {}}]
+    set scale [dict get $corner_capacitance $corner]
+    dict for {layer rc} $layer_rc {
+      lassign $rc resistance capacitance
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$option
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc -via $via -resistance $via_resistance {*}$option
+    }
+    foreach {kind layer} {-signal Metal3 -clock Metal5} {
+      lassign [dict get $layer_rc $layer] resistance capacitance
+      set_wire_rc $kind -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$option
+    }
+  }
   read_constraints $::env(FUNC_SDC)
 }
 
@@ -65,3 +88,24 @@ proc check_supply_pins {} {
 
 proc microns {dbu} { return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 proc dbu {microns} { return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+# slack at each corner, into a report of the stage
+proc report_timing_summary {stage} {
+  set report [open $::build/$stage.rpt w]
+  foreach scene [sta::scenes] {
+    set lines {}
+    foreach {check side} {setup max hold min} {
+      lappend lines [format "%-5s %-5s wns %8s tns %10s" $scene $check \
+        [sta::format_time [sta::worst_slack_scene $scene $side] 3] \
+        [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 3]]
+    }
+    foreach line $lines {
+      puts $report $line
+      puts $line
+    }
+  }
+  set area [expr {[rsz::design_area] * 1e12}]
+  puts $report [format "cell area %.0f um2" $area]
+  puts [format "cell area %.0f um2" $area]
+  close $report
+}

@@ -23,3 +23,25 @@ set west_pins {s_axi_* ctrl_clk ctrl_rst_n scan_* test_mode}
 # layers
 set signal_layer_top Metal5
 set supply_layers {Metal1 Metal4 Metal5 TopMetal1}
+
+# scan
+# chains of each clock, in port order, and the flops that stay out of them
+set scan_chains {clk 15 ctrl_clk 1}
+set scan_excluded {u_core_reset.u_sync.* u_ctrl_reset.u_sync.*}
+
+# clock tree
+set clock_leaf_size 8
+set clock_leaf_diameter 40
+set clock_buffer_distance 100
+# sram clock pins lead the registers, and their buffer is allowed for when a tap is picked
+set clock_sram_lead 0.5
+set clock_sram_buffer_delay 0.15
+
+# timing repair
+# the margins cover the gap between the global-route estimate and extraction
+set repair_setup_margin 0.2
+set repair_hold_margin 0.15
+
+# routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_ratio_margin 30

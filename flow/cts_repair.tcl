@@ -1,0 +1,34 @@
+set clock_tree_built 1
+set corners {slow fast}
+source [file join [file dirname [info script]] common.tcl]
+open_stage 11_cts
+
+# scan_en is left free here, so shift paths get hold repair in the same pass. the
+# sign-off modes hold it at 0 and 1.
+unset_case_analysis [get_ports scan_en]
+
+# every switching port gets a buffer beside it
+buffer_ports -inputs -outputs
+
+# synthesis leaves one tie cell per module, the widest on 1,680 flop resets, so each
+# load gets a tie cell of its own beside it
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+repair_design -slew_margin 10 -cap_margin 10
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $repair_setup_margin -max_passes 20
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent 20
+detailed_placement
+global_connect
+check_placement -verbose
+check_supply_pins
+
+estimate_parasitics -placement
+report_timing_summary cts_repair
+
+save_stage 12_cts_repair
