@@ -85,6 +85,32 @@ Routing columns stay empty until a run reaches global routing.
      - see record
      - `route-01`_
 
+   * - route-02
+     - 6eccb1e, stages growing into 0c151d1
+     - 2
+     - GDS, sign-off timing and layout groups
+     - -0.115 (sign-off)
+     - -0.23
+     - -0.049 (sign-off, fast)
+     - 0
+     - 0 router markers
+     - 967,350
+     - not kept
+     - `route-02 and route-03`_
+   * - route-03
+     - 6eccb1e, stages of 0c151d1
+     - 2
+     - GDS, sign-off timing and layout groups
+     - +0.042 (sign-off)
+     - 0
+     - +0.097 (sign-off, fast)
+     - 0
+     - 0 router markers, 3 antenna nets
+     - 1,042,416
+     - 58,958
+     - `route-02 and route-03`_
+
 .. _place-01 and place-02: place-01-02.rst
 .. _route-01: route-01.rst
+.. _route-02 and route-03: route-02-03.rst
 .. _place-03 and place-04: place-03-04.rst

@@ -32,12 +32,14 @@ Figures from runs are named by run and commit; runs/runs.rst holds the table of 
 | latency, last beat to soft metrics | at most 28 + 64/LANES = 60 cycles | 55 cycles | bench test=latency, 692cd5c |
 | the other lane count | LANES 4 elaborates and passes the bench | 12 runs pass, 16 cycles per finger, latency 38 of 44 | `make bench-other-lanes`, 44b862d |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 18 of 20 | `make function`, 6eccb1e |
-| setup and hold after routing, sign-off extraction | WNS >= 0 | setup -3.53 ns, hold -0.153 ns (slow) and -0.002 ns (fast) | route-01, first routed database |
+| setup and hold after routing, sign-off extraction, both modes, three corners | WNS >= 0 | setup +0.042 ns (slow), hold +0.097 ns (fast) | route-03, 0c151d1 |
 | standard-cell power, idle / partial / full | at most 15% / 40% of full load | not yet measured | open |
 | flops behind clock gates | at least 90% | not yet measured on a netlist | open |
 | static IR drop | 3% per rail | not yet analysed | open |
-| LVS, routing, antennas, grid | clean | pass | route-01 |
-| DRC (the kit's deck) | clean | pass | route-01 |
+| routing, grid, macros | clean | pass | route-03, 0c151d1 |
+| antennas | clean | 3 nets over the ratio (open) | route-03, 0c151d1 |
+| clock-pin slew at the typical corner | at most 150 ps | 162.4 ps on 3 of 7,767 pins (open) | route-03, 0c151d1 |
+| DRC (the kit's deck), LVS | clean | pass on the first routed database, not yet run on route-03 | route-01 |
 
 ## State
 
@@ -53,12 +55,17 @@ energies are forced to 0 (survivor 3); extra reads of an idle bank only reload a
 that nothing uses (survivor 96); and the LANES 2 half-beat flag without its reset is cleared inside
 the minimum reset length (survivor 103).
 
-A first routed database with scan chains, clock trees, fill and a GDS went through the whole
-sign-off run (runs/route-01.rst). Bench, coverage, mutants, DRC, LVS, routing, antennas, grid and macros
-pass there. Setup misses by 3.53 ns, because the flow estimated wires at about half of what
-extraction gives, and slew, capacitance, port buffers and two clock nets named like a cell remain
-open; each stands in signoff/pending with its figure. The stages after placement are being brought
-into the committed flow, and the power figures, the RTL freeze and the outline follow them.
+`make gds` continues past placement: sixteen scan chains stitched by placement, the clock trees,
+repair after the tree at the slow and fast corners, routing, antenna repair, fill and the GDS. The
+first routed database went through the whole sign-off run (runs/route-01.rst): bench, coverage,
+mutants, DRC, LVS, routing, antennas, grid and macros passed, and setup missed by 3.53 ns because the
+flow estimated wires at half of what extraction gives. With calibrated wire figures the third
+routed database (runs/route-02-03.rst) meets setup and hold at every corner in both modes. Three
+antenna nets, three clock pins over the typical-corner slew limit, the checks that read the final
+netlist, power and IR drop are still open, each in signoff/pending. Routed databases so far were
+built from the synthesis that split port buses into bits; the committed flow keeps bus ports, and
+its synthesized netlist passes gate simulation. The power figures, the RTL freeze and the outline
+follow.
 
 ## Tools
 
@@ -70,6 +77,7 @@ own in its place.
 ## Use
 
     make                    # RTL to the placed database in build/limpet_wdm
+    make gds                # on to scan chains, clock trees, routing, fill and the GDS
     make synth-lanes        # cell counts at both lane counts
     make check-floorplan    # floorplan and settings against the targets
     make bench              # the testbench through signoff
