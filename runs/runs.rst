@@ -72,6 +72,18 @@ Routing columns stay empty until a run reaches global routing.
      - 41,584
      - `place-03 and place-04`_
 
+   * - place-05
+     - 0c151d1 (CI on a clean checkout)
+     - 2
+     - detailed placement
+     - +0.01
+     - 0
+     - -0.59
+     - not routed
+     - not routed
+     - not kept
+     - 42,507
+     - `place-05`_
    * - route-01
      - 6eccb1e and the stage scripts in the working tree
      - 2
@@ -112,5 +124,6 @@ Routing columns stay empty until a run reaches global routing.
 
 .. _place-01 and place-02: place-01-02.rst
 .. _route-01: route-01.rst
+.. _place-05: place-05.rst
 .. _route-02 and route-03: route-02-03.rst
 .. _place-03 and place-04: place-03-04.rst

@@ -23,9 +23,9 @@ Figures from runs are named by run and commit; runs/runs.rst holds the table of 
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, OCV 5%, 250 ps uncertainty | 8.477 ns, WNS >= 0 | +0.87 ns after placement, ideal clocks | place-04, e8ed46f |
-| placement timing goal of this milestone | WNS no worse than -0.42 ns | +0.87 ns | place-04, e8ed46f |
-| size | about 32,000 cells | 37,705 synthesized, 41,584 placed (LANES 2) | place-04, e8ed46f |
+| core clock, slow corner, OCV 5%, 250 ps uncertainty | 8.477 ns, WNS >= 0 | +0.01 ns after placement with calibrated wires, ideal clocks | place-05, 0c151d1 |
+| placement timing goal of this milestone | WNS no worse than -0.42 ns | +0.01 ns | place-05, 0c151d1 |
+| size | about 32,000 cells | 37,705 synthesized, 42,507 placed, 58,958 at sign-off after the tree, repair and tie cells (LANES 2) | place-05, route-03 |
 | starting utilization, cells and macros over the core | 53% | 53.43% (57.53% after placement) | place-04, e8ed46f |
 | outline | 4:1 | die 3780.00 x 945.00 um, core 3759.84 x 922.32 um | place-04, e8ed46f |
 | throughput | one finger per 64/LANES cycles | 32 cycles per finger at LANES 2 (`FIGURE finger_cycles`) | bench test=workload, 692cd5c |
