@@ -58,6 +58,69 @@ foreach net [$block getNets] {
   puts "[$net getName]: [llength $loads] loads split over $groups buffers"
 }
 puts "$split buffers added to split wide clock nets"
+
+# leaf nets that span the die
+# the builder can hang registers hundreds of microns apart on one leaf (a gated group
+# spread over the banks), whose wire alone breaks the clock-pin slew limit. such a net is
+# cut in halves across its longer side until each part fits clock_leaf_span, and each
+# part gets a buffer at its centre.
+proc leaf_parts {loads} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= [dbu $::clock_leaf_span] || [llength $loads] < 2} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] [expr {$axis + 1}]] < [lindex [$b getAvgXY] [expr {$axis + 1}]] ? -1 : 1}
+  }} $axis] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_parts [lrange $sorted 0 [expr {$half - 1}]]] [leaf_parts [lrange $sorted $half end]]]
+}
+set leaf_split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads $iterm
+    if {![regexp {^sg13g2_(buf|inv|slgcp)_} [[[$iterm getInst] getMaster] getName]]} { incr registers }
+  }
+  if {$registers == 0} continue
+  set parts [leaf_parts $loads]
+  if {[llength $parts] < 2} continue
+  foreach members $parts {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [odb::dbInst_create $block $split_master clock_leaf_buffer_$leaf_split]
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block clock_leaf_net_$leaf_split]
+    $branch setSigType CLOCK
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    incr leaf_split
+  }
+  puts "[$net getName]: [llength $loads] loads over [llength $parts] leaf buffers"
+}
+puts "$leaf_split buffers added to cut wide leaf nets"
 detailed_placement
 
 set ::clock_tree_built 1

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-open_stage 16_fill
+open_stage 17_eco
 
 write_db $build/final.odb
 write_def $build/final.def

@@ -33,6 +33,8 @@ set scan_excluded {u_core_reset.u_sync.* u_ctrl_reset.u_sync.*}
 set clock_leaf_size 8
 set clock_leaf_diameter 40
 set clock_buffer_distance 100
+# a leaf net wider than this gets a buffer for each part, to hold the clock-pin slew
+set clock_leaf_span 200
 # sram clock pins lead the registers, and their buffer is allowed for when a tap is picked
 set clock_sram_lead 0.5
 set clock_sram_buffer_delay 0.15
@@ -45,3 +47,4 @@ set repair_hold_margin 0.15
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_ratio_margin 30
+set antenna_route_rounds 4
