@@ -34,7 +34,8 @@ endef
 COMMON := flow/common.tcl flow/kit.tcl flow/settings.tcl
 
 .PHONY: all synth floorplan macros pins scan pdn global-place repair detail-place report \
-  chains cts cts-repair global-route antennas detail-route fill route final gds \
+  chains cts cts-repair global-route antennas detail-route fill eco route final gds views \
+  check-final check-tm2 check-final-faults power-sources signoff \
   synth-lanes check-floorplan check-faults picture bench function bench-other-lanes early ci clean FORCE
 .DEFAULT_GOAL := all
 FORCE:
@@ -91,18 +92,63 @@ $(eval $(call stage,global-route,13_global_route,global_route,$(FUNC_SDC),$(BUIL
 $(eval $(call stage,antennas,14_antennas,antennas,$(FUNC_SDC),$(BUILD)/13_global_route.odb))
 $(eval $(call stage,detail-route,15_routed,detail_route,,$(BUILD)/14_antennas.odb))
 $(eval $(call stage,fill,16_fill,fill,,$(BUILD)/15_routed.odb))
+$(eval $(call stage,eco,17_eco,eco,$(FUNC_SDC),$(BUILD)/16_fill.odb))
 route: $(BUILD)/15_routed.odb
 
 # final database, def and netlist, and the gds streamed from them with the kit's layouts
 final: $(BUILD)/final.odb
 $(STAMPS)/final.hash: FORCE
 	$(call stamp,flow/final.tcl $(COMMON),)
-$(BUILD)/final.odb: $(STAMPS)/final.hash $(BUILD)/16_fill.odb
+$(BUILD)/final.odb: $(STAMPS)/final.hash $(BUILD)/17_eco.odb
 	$(call TIMED,final) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 	$(call TIMED,gds) $(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
+
+# hand-off views: parasitics and a timing model for each corner, abstract, netlist,
+# constraints and the gds
+VIEW_CORNERS := slow typ fast
+views: $(BUILD)/views/limpet_wdm.lef
+$(STAMPS)/views.hash: FORCE
+	$(call stamp,flow/views.tcl flow/kit.tcl $(FUNC_SDC) $(SHIFT_SDC),)
+$(BUILD)/views/limpet_wdm.lef: $(STAMPS)/views.hash $(BUILD)/final.odb $(BUILD)/final.gds
+	@mkdir -p $(BUILD)/views
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(call TIMED,views_$$corner) $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/final.gds $(BUILD)/views/
+	ls -l $(BUILD)/views
+
+# the project's own checks of the final design: utilization, clock insertion and skew at
+# each corner, and topmetal2 spacing in the gds
+CHECK_CORNERS := slow fast
+check-final: $(BUILD)/views/limpet_wdm.lef
+	@mkdir -p $(BUILD)/checks
+	for corner in $(CHECK_CORNERS); do \
+	  VIEW_CORNER=$$corner CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/views/limpet_wdm_$$corner.spef \
+	    $(OPENROAD) flow/check_final.tcl > $(BUILD)/checks/final_$$corner.log 2>&1 \
+	    || { grep -E '^(fail|pass|core|util|clk|ctrl)|ERROR' $(BUILD)/checks/final_$$corner.log; exit 1; }; \
+	  grep -E '^(fail|pass|core|util|clk|ctrl)' $(BUILD)/checks/final_$$corner.log; \
+	done
+check-tm2: $(BUILD)/final.gds
+	$(PYTHON_EXE) flow/check_tm2.py $(BUILD)/final.gds
+
+# each check above seen to fail on a bad input: a database without a clock tree, and a
+# gds with two wide topmetal2 lines too close
+check-final-faults: $(BUILD)/views/limpet_wdm.lef
+	@mkdir -p $(BUILD)/faults
+	if VIEW_CORNER=slow CHECK_ODB=$(BUILD)/9_placed.odb CHECK_SPEF=$(BUILD)/views/limpet_wdm_slow.spef \
+	  $(OPENROAD) flow/check_final.tcl > $(BUILD)/faults/no_tree.log 2>&1; \
+	then echo "no_tree: not caught"; exit 1; else echo "no_tree: caught"; grep '^fail' $(BUILD)/faults/no_tree.log; fi
+	$(PYTHON_EXE) tests/faults/tm2_pair.py $(BUILD)/final.gds $(BUILD)/faults/tm2_pair.gds
+	if $(PYTHON_EXE) flow/check_tm2.py $(BUILD)/faults/tm2_pair.gds > $(BUILD)/faults/tm2_pair.log 2>&1; \
+	then echo "tm2_pair: not caught"; exit 1; else echo "tm2_pair: caught"; grep '^fail' $(BUILD)/faults/tm2_pair.log; fi
+
+# ir-drop feed points for sign-off, from the power grid, committed with this generator
+power-sources: $(BUILD)/6_pdn.odb
+	SOURCES_ODB=$(BUILD)/6_pdn.odb SOURCES_TOML=signoff/$(DESIGN).sources.toml $(OPENROAD) flow/power_sources.tcl
 
 # timing at the slow corner after placement, both modes read
 report: $(BUILD)/timing_func.rpt $(BUILD)/timing_shift.rpt
@@ -141,7 +187,7 @@ SIGNOFF_OUT := build/signoff
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants,goals --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage,goals --out $(SIGNOFF_OUT)/function
 
 # the bench at the other lane count, on a copy of the project with lw_pkg edited
 OTHER_BENCH := build/lanes$(OTHER_LANES)_bench
@@ -157,10 +203,27 @@ bench-other-lanes:
 early: $(BUILD)/9_placed.odb
 	$(SIGNOFF) --early $(BUILD)/9_placed.odb --out $(SIGNOFF_OUT)/early
 
+# the whole sign-off from a clean checkout: the design rebuilt to gds and its views, the
+# sign-off command, and the project's own checks of the final design. every part runs even
+# when another fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 6
+OWN_CHECKS := check-final check-tm2 check-final-faults scan-shift reset-x check-netlist-faults power check-power-fault
+signoff:
+	$(MAKE) gds views
+	failed=""; \
+	mkdir -p $(SIGNOFF_OUT); \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log || true; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: the sign-off command and the own checks passed"
+
 # continuous integration
 ci: model-check function all check-floorplan check-faults early bench-other-lanes
 
 include model/Makefile.inc
+include tb/netlist.mk
+include flow/power.mk
 
 clean:
 	rm -rf $(BUILD)

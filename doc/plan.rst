@@ -875,6 +875,13 @@ edge and drives a small tree at the west end, balanced to ``clk``'s insertion de
 corner. The two trees differ at the fast corner, where wire delay and cell delay scale differently,
 so the paths between the domains get hold repair there.
 
+The tree builder can hang registers that stand hundreds of microns apart on one leaf net, mostly
+where a gate's group is spread over the banks or the user table. The wire of such a leaf alone
+breaks the clock-pin slew limit of 150 ps at the typical corner, so after the tree is built every
+leaf net whose loads span more than 200 um is cut in halves across its longer side until each part
+fits, and each part gets a buffer at its centre. The added buffer level is balanced by the repair
+after the tree.
+
 
 Timing margins
 ==============
@@ -927,3 +934,58 @@ waits on a valid in the same cycle.
 
 At placement, with ideal clocks, the slow-corner WNS was +0.87 ns (the runs table, place-04). The
 worst path runs from the user table's one-hot select to an entry's expected count.
+
+
+Closure after routing
+=====================
+
+The routed database is extracted with the kit's rules at the slow and fast corners, as the
+sign-off reads it. If setup or hold has less than 30 ps left, an ECO stage repairs timing on the
+routed database. The cells that exist are locked while new and resized cells are legalized, the
+wires of every net on a changed cell are routed again, and antennas and fill are repaired after it.
+The stage is part of ``make gds`` and leaves the database unchanged when no repair is needed.
+
+
+Sign-off and checks
+===================
+
+The block is signed off by the installed ``signoff`` command, configured in signoff/ with the
+specification's locked limits. ``make signoff`` rebuilds the design to GDS and the hand-off views,
+runs the whole sign-off and then the project's own checks below. Every miss stands in the pending
+list with its figure until it is mended.
+
+.. list-table:: The project's own checks
+   :header-rows: 1
+
+   * - check
+     - make target
+     - bad input that it is seen to fail on
+   * - floorplan and scan settings of the placed design
+     - ``check-floorplan``
+     - a bank rotated, a pin moved to another edge (``check-faults``)
+   * - utilization (both readings), clock insertion delay and skew of each clock at the slow
+       and fast corners
+     - ``check-final``
+     - the placed database, which has no clock tree (``check-final-faults``)
+   * - TopMetal2 spacing (TM2.bR: 5 um beside a line wider than 5 um over a run of 50 um)
+     - ``check-tm2``
+     - two 6 um lines 3 um apart (``check-final-faults``)
+   * - scan shift through every chain of the final netlist
+     - ``scan-shift``
+     - a chain with one link broken (``check-netlist-faults``)
+   * - four-state simulation in which no control output is unknown after reset
+     - ``reset-x``
+     - a control output left unknown after reset (``check-netlist-faults``)
+   * - standard-cell power at idle, partial and full load, the two ratios, and the share of
+       flops behind clock gates
+     - ``power``
+     - ``check-power-fault``
+
+The block is one level, so flat timing across a hierarchy does not apply. The SDC sets no slew
+limit on clock paths, so no clock-path slew script is needed beyond the sign-off's own clock-pin
+slew check.
+
+The static IR drop is judged by the sign-off with feed points at the crossings of the block's
+TopMetal1 straps with the chip's TopMetal2 straps, east-west every 150 um starting 75 um above the
+die's south edge. ``make power-sources`` writes them from the power grid into the sign-off
+configuration.

@@ -1,4 +1,4 @@
-include = "signoff/limpet_wdm.limits.toml"
+include = ["signoff/limpet_wdm.limits.toml", "signoff/limpet_wdm.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -31,3 +31,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the ports stand in the RTL unconnected"
+
+# power over the loaded Walsh symbol of the workload run. the feed points of the grid are in
+# the included sources file.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
