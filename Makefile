@@ -1,6 +1,7 @@
 DESIGN := limpet_wdm
 BUILD ?= build/$(DESIGN)
-THREADS ?= 4
+# the physical stages repeat exactly only at one thread count
+THREADS ?= 8
 RTL_DIR ?= rtl
 LANES := $(shell sed -nE 's/.*localparam int LANES = ([0-9]+);.*/\1/p' $(RTL_DIR)/lw_pkg.sv)
 OTHER_LANES ?= $(if $(filter 4,$(LANES)),2,4)
@@ -92,7 +93,9 @@ $(eval $(call stage,global-route,13_global_route,global_route,$(FUNC_SDC),$(BUIL
 $(eval $(call stage,antennas,14_antennas,antennas,$(FUNC_SDC),$(BUILD)/13_global_route.odb))
 $(eval $(call stage,detail-route,15_routed,detail_route,,$(BUILD)/14_antennas.odb))
 $(eval $(call stage,fill,16_fill,fill,,$(BUILD)/15_routed.odb))
-$(eval $(call stage,eco,17_eco,eco,$(FUNC_SDC),$(BUILD)/16_fill.odb))
+$(eval $(call stage,eco,17_eco,eco,$(FUNC_SDC),$(BUILD)/16_fill.odb $(BUILD)/16_fill.spef))
+$(BUILD)/16_fill.spef: $(BUILD)/16_fill.odb flow/extract.tcl
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(call TIMED,extract) $(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1
 route: $(BUILD)/15_routed.odb
 
 # final database, def and netlist, and the gds streamed from them with the kit's layouts

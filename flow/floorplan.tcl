@@ -23,18 +23,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core holds cells and macros at the target utilization, and the die with its margins
-# keeps the aspect ratio, so the core height solves (ratio*h + slope)*h = area
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set slope [expr {2.0 * $aspect_ratio * $core_margin_y - 2.0 * $core_margin_x}]
-set height [expr {(-$slope + sqrt($slope * $slope + 4.0 * $aspect_ratio * $core_area)) / (2.0 * $aspect_ratio)}]
-
-# whole pairs of rows keep ratio*height on the site grid
-set row_pair [expr {2.0 * $row_height}]
-set height [expr {round($height / $row_pair) * $row_pair}]
-set width [expr {$aspect_ratio * $height + $slope}]
-set die_width [expr {$width + 2.0 * $core_margin_x}]
-set die_height [expr {$height + 2.0 * $core_margin_y}]
+# the outline was sized from the frozen netlist at 53% utilization and 4:1, and is fixed
+# since, so the core is the die less its margins
+lassign $die_size die_width die_height
+set width [expr {$die_width - 2.0 * $core_margin_x}]
+set height [expr {$die_height - 2.0 * $core_margin_y}]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,4 +1,6 @@
 # floorplan
+# die width and height in um, fixed at rtl freeze
+set die_size {3780.00 945.00}
 set utilization 0.53
 set density_limit 0.40
 set placed_density_limit 0.60
