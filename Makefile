@@ -37,7 +37,7 @@ COMMON := flow/common.tcl flow/kit.tcl flow/settings.tcl
 .PHONY: all synth floorplan macros pins scan pdn global-place repair detail-place report \
   chains cts cts-repair global-route antennas detail-route fill eco route final gds views \
   check-final check-tm2 check-final-faults power-sources signoff \
-  synth-lanes check-floorplan check-faults picture bench function bench-other-lanes early ci clean FORCE
+  synth-lanes check-floorplan check-faults picture route-picture bench function bench-other-lanes early ci clean FORCE
 .DEFAULT_GOAL := all
 FORCE:
 
@@ -93,7 +93,7 @@ $(eval $(call stage,global-route,13_global_route,global_route,$(FUNC_SDC),$(BUIL
 $(eval $(call stage,antennas,14_antennas,antennas,$(FUNC_SDC),$(BUILD)/13_global_route.odb))
 $(eval $(call stage,detail-route,15_routed,detail_route,,$(BUILD)/14_antennas.odb))
 $(eval $(call stage,fill,16_fill,fill,,$(BUILD)/15_routed.odb))
-$(eval $(call stage,eco,17_eco,eco,$(FUNC_SDC),$(BUILD)/16_fill.odb $(BUILD)/16_fill.spef))
+$(eval $(call stage,eco,17_eco,eco,$(FUNC_SDC) flow/eco_repair.tcl,$(BUILD)/16_fill.odb $(BUILD)/16_fill.spef))
 $(BUILD)/16_fill.spef: $(BUILD)/16_fill.odb flow/extract.tcl
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(call TIMED,extract) $(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1
 route: $(BUILD)/15_routed.odb
@@ -184,8 +184,13 @@ doc/placed.png: $(BUILD)/9_placed.odb flow/picture.py
 	$(OPENROAD) $(BUILD)/write_def.tcl > $(LOGS)/write_def.log 2>&1
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/9_placed.def $@
 
+# picture of the routed layout, committed with the documents
+route-picture: doc/routed.png
+doc/routed.png: $(BUILD)/final.gds flow/route_picture.py
+	$(PYTHON_EXE) flow/route_picture.py $(BUILD)/final.gds $@
+
 # sign-off checks that need only the sources
-SIGNOFF := signoff run signoff/$(DESIGN).toml
+SIGNOFF := signoff run signoff/$(DESIGN).toml -D build=$(BUILD)
 SIGNOFF_OUT := build/signoff
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench

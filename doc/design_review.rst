@@ -74,8 +74,8 @@ each fault is covered, not the results of those runs.
        of full load and partial load 47 to 53%, against 15% and 40%.
      - Two levels of gating with a root gate per unit near the clock entry. Only the
        synchronizers, the ingress front and the gate enables run free.
-     - sign-off power with ``test=idle``, ``test=partial`` and ``test=workload``, power ratio
-       script, gated flop count
+     - ``make power`` on the first routed netlist with bus ports (route-04): idle 10.8% and
+       partial 33.3% of full load, 99.0% of 7,767 flops gated, so the gating structure stands
    * - R9
      - high
      - Utilization was taken as cell area over the core beside the macros, but the floorplan and

@@ -761,7 +761,9 @@ the south long edge and AXI on the west edge. Utilization is counted as standard
 over the core area, as the floorplan and the sign-off count it, and the first floorplan of the
 synthesized netlist targets 53%. The standard-cell density in the core left beside the macros is
 reported with it. The figures below are from the first synthesis at ``LANES`` 2 (the runs table,
-place-04), and the outline is fixed at RTL freeze.
+place-04), and the frozen RTL gives the same cell count and area. The outline was fixed at RTL freeze at 3780.00 x 945.00 um
+(3.5721 mm\ :sup:`2`), and the flow now takes it from its settings instead of sizing it from the
+netlist.
 
 .. list-table:: Derived sizes
    :header-rows: 1
@@ -855,8 +857,8 @@ Power grid
 The standard-cell rails are on Metal1. Straps run east-west on Metal5 over the whole core,
 including the banks, where they join the macros' Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to
 VDD, ``VSS!`` to VSS). Straps run north-south on TopMetal1 and form the block's supply pins. Nothing
-is drawn on TopMetal2, which belongs to the chip, so the kit's TopMetal2 spacing rules never arise
-inside the block.
+is drawn on TopMetal2, which belongs to the chip. The TopMetal2 spacing rule (TM2.bR) is still
+measured in the block's GDS, which must hold no pair of lines that breaks it.
 
 Static IR drop is analysed with the chip's TopMetal2 straps assumed east-west every 150 um over the
 block, feeding the grid at their crossings with the TopMetal1 straps. The drop from those crossings

@@ -122,6 +122,20 @@ Routing columns stay empty until a run reaches global routing.
      - 58,958
      - `route-02 and route-03`_
 
+   * - route-04
+     - 4505d87 (RTL), stages of 479cfed
+     - 2
+     - GDS, then the whole sign-off run: every check passed
+     - +0.212 (sign-off)
+     - 0
+     - +0.024 (sign-off, slow, shift mode)
+     - 0
+     - 0 (the kit's deck), 0 router markers, 0 antenna nets
+     - 1,054,243
+     - 59,387
+     - `route-04`_
+
+.. _route-04: route-04.rst
 .. _place-01 and place-02: place-01-02.rst
 .. _route-01: route-01.rst
 .. _place-05: place-05.rst
