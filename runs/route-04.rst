@@ -147,8 +147,9 @@ sign-off.
 The project's own checks
 ------------------------
 
-The database was rebuilt from commit bcde80b in a separate build folder, with the outline taken
-from the settings. Its netlist and DEF were identical to route-04's, and its GDS equal shape for
+The database was rebuilt by the flow of commit f80ea3e in an empty build folder, with the outline
+taken from the settings. The ECO stage of commit bcde80b stopped at a ``return`` outside a
+procedure, and its repair moved into a file of its own in f80ea3e. Its netlist and DEF were identical to route-04's, and its GDS equal shape for
 shape (only the file's date differs). The project's own checks ran on that rebuild
 (``make check-final check-tm2 check-final-faults scan-shift reset-x check-netlist-faults power
 check-power-fault``), and all passed::
@@ -173,6 +174,17 @@ the SDC's 5% late derate, so its slow-corner mean reads about 4% above sign-off'
 A first power reading, with parasitics from the kit's magic-derived rules, gave 31.70 mW at full
 load and ratios of 12.0% and 34.2%. With the rules that sign-off uses, full load reads 25.03 mW for
 the standard cells, close to sign-off's 25.05 mW for cells and SRAMs together.
+
+Second whole sign-off run
+-------------------------
+
+With the findings listed and the pending list empty, a second whole run judged the rebuild
+(``signoff run signoff/limpet_wdm.toml -D build=build/rebuild -j 8``)::
+
+  SIGNOFF PASS limpet_wdm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures of runs/signoff.csv, written by the first run with ``--record``, held within 2% in
+the second.
 
 Not checked: the stricter antenna deck that the closing notes of the sign-off tool give for
 hardened blocks was not run. The kit's SRAM LEF states the gate area of each input pin, so the

@@ -125,7 +125,7 @@ Routing columns stay empty until a run reaches global routing.
    * - route-04
      - 4505d87 (RTL), stages of 479cfed
      - 2
-     - GDS, then the whole sign-off run: every check passed
+     - GDS, then the whole sign-off run: SIGNOFF PASS on the rebuild
      - +0.212 (sign-off)
      - 0
      - +0.024 (sign-off, slow, shift mode)

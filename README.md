@@ -20,13 +20,14 @@ gap, and the user table and registers toward the west end, where the AXI pins ar
 ## Targets and results
 
 Measured figures are from route-04: the RTL of commit 4505d87 and the stages of commit 479cfed,
-judged by the whole sign-off run (`signoff run signoff/limpet_wdm.toml`). The same database was
-rebuilt bit for bit from commit bcde80b, on which the project's own checks ran. runs/runs.rst holds
-the table of runs.
+judged by the whole sign-off run (`signoff run signoff/limpet_wdm.toml`). The flow of commit f80ea3e
+rebuilt the same database from an empty build folder (the same netlist and DEF, and a GDS equal
+shape for shape), and the project's own checks and a second whole sign-off run judged that rebuild.
+runs/runs.rst holds the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | every check passed; the verdict line listed only pending rows that no longer failed, since removed | route-04 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, 4 not applicable (frozen, rebuilt, levels, faults) | route-04, rebuilt by f80ea3e |
 | core clock, slow corner, OCV 5%, 250 ps setup uncertainty, both modes | 8.477 ns, WNS >= 0 | +0.212 ns | route-04 |
 | hold, slow and fast corners, 50 ps uncertainty | WNS >= 0 | +0.024 ns (slow, shift mode), +0.073 ns (fast) | route-04 |
 | port budgets | dsp 3.4 ns, sm 3.8 ns, AXI 9.3 ns | met in every mode and corner | route-04 |
@@ -57,11 +58,12 @@ The RTL is frozen at commit 4505d87. Any later RTL change needs a reason from a 
 a failing test, recorded in runs/. The outline is fixed at 3780.00 x 945.00 um (3.5721 mm2) and is
 set in the flow's settings.
 
-route-04 went through the whole sign-off and passed every check, and the pending list is empty.
-The verdict line of that run was SIGNOFF FAIL only because of pending rows from route-03 that no
-longer failed, together with the structure and crossing findings now listed with their reasons
-(runs/route-04.rst). A second whole run on the rebuilt database, with the updated configuration, is
-recorded in runs/route-04.rst.
+The design is signed off: the second whole sign-off run on route-04, rebuilt by the flow of
+commit f80ea3e, ended with SIGNOFF PASS, and the project's own checks passed on the same
+database. The first whole run on route-04 had failed only on pending rows from route-03 that no
+longer failed, and had left two lists of structure and crossing findings open. Those findings are
+now listed with their reasons in the sign-off configuration, and the pending list is empty
+(runs/route-04.rst). `make signoff` chains the same steps, which so far ran one by one.
 
 Open items and known weaknesses:
 
