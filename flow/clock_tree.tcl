@@ -25,8 +25,22 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 # the builder merges the upper levels of a small tree, which can leave a root with more
 # than 8 buffers. such a net gets one more level, a buffer for each 8 of its loads by
 # position, so every load of it sees the same added delay.
+proc branch_buffer {net members buffer_name net_name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block $net_name]
+  $branch setSigType CLOCK
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+}
+
 set split 0
-set split_master [[ord::get_db] findMaster sg13g2_buf_8]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set loads {}
@@ -41,18 +55,8 @@ foreach net [$block getNets] {
   set size [expr {([llength $loads] + $groups - 1) / $groups}]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set buffer [odb::dbInst_create $block $split_master clock_split_buffer_$split]
     lassign [[lindex $members 0] getAvgXY] ok x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block clock_split_net_$split]
-    $branch setSigType CLOCK
-    foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
+    branch_buffer $net $members clock_split_buffer_$split clock_split_net_$split $x $y
     incr split
   }
   puts "[$net getName]: [llength $loads] loads split over $groups buffers"
@@ -105,17 +109,8 @@ foreach net [$block getNets] {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set buffer [odb::dbInst_create $block $split_master clock_leaf_buffer_$leaf_split]
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block clock_leaf_net_$leaf_split]
-    $branch setSigType CLOCK
-    foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
+    branch_buffer $net $members clock_leaf_buffer_$leaf_split clock_leaf_net_$leaf_split \
+      [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     incr leaf_split
   }
   puts "[$net getName]: [llength $loads] loads over [llength $parts] leaf buffers"
