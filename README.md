@@ -101,6 +101,7 @@ its own in its place.
     make reset-x            # four-state run: no control output unknown after reset
     make check-final        # utilization, clock insertion delay and skew of the final design
     make check-tm2          # TopMetal2 spacing in the GDS
+    make route-picture      # the routed layout picture in doc/
     make check-floorplan    # floorplan and settings against the targets
     make bench              # the testbench through signoff
     make model-check        # the reference model against the hand-worked cases
