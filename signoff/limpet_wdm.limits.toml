@@ -69,3 +69,8 @@ max = 64
 figure = "latency_slack_cycles"
 value = "28 + 64 / bench_lanes - bench_latency_cycles"
 min = 0
+
+# outline fixed at rtl freeze: 3780.00 x 945.00 um, 4:1, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3572100
