@@ -2,6 +2,7 @@ BUILD ?= build/limpet_wdm
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 POWER := $(BUILD)/power
+POWER_RUN ?= $(notdir $(BUILD))
 POWER_TESTS := workload idle partial
 POWER_JOBS := $(shell echo $$(( $(THREADS) < 4 ? $(THREADS) : 4 )))
 POWER_BENCH := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -51,14 +52,16 @@ $(POWER)/%.saif: $(POWER)/obj/power_sim flow/power_window.py
 	$(PYTHON_EXE) flow/power_window.py $(POWER)/$*.early.saif $(POWER)/$*.late.saif $@ limpet_wdm_tb
 	rm $(POWER)/$*.early.saif $(POWER)/$*.late.saif
 
-# the report is no make target, so a failing check leaves it in place
-power: $(foreach test,$(POWER_TESTS),$(POWER)/$(test).saif) flow/power.tcl $(BUILD)/views/limpet_wdm.lef
-	$(call POWER_TIMED,power) $(OPENROAD) flow/power.tcl 2>&1 | tee $(POWER)/power.log
+# the reports are no make targets, so a failing check leaves them in place. power.rpt holds
+# the checks, and power_full, power_idle and power_partial.rpt the figures of each load.
+power: $(foreach test,$(POWER_TESTS),$(POWER)/$(test).saif) flow/power.tcl flow/cell_classes.tcl $(BUILD)/views/limpet_wdm.lef
+	POWER_RUN=$(POWER_RUN) $(call POWER_TIMED,power) $(OPENROAD) flow/power.tcl 2>&1 | tee $(POWER)/power.log
 
 # the full-load activity given as the idle run's must fail the idle target
-check-power-fault: $(foreach test,$(POWER_TESTS),$(POWER)/$(test).saif) flow/power.tcl
-	@if POWER_IDLE_SAIF=$(POWER)/workload.saif POWER_REPORT=$(POWER)/fault_idle.rpt \
-	  $(OPENROAD) flow/power.tcl > $(POWER)/fault_idle.log 2>&1; \
+check-power-fault: $(foreach test,$(POWER_TESTS),$(POWER)/$(test).saif) flow/power.tcl flow/cell_classes.tcl
+	@mkdir -p $(POWER)/fault_idle
+	@if POWER_RUN=$(POWER_RUN) POWER_IDLE_SAIF=$(POWER)/workload.saif POWER_REPORT=$(POWER)/fault_idle/power.rpt \
+	  $(OPENROAD) flow/power.tcl > $(POWER)/fault_idle/power.log 2>&1; \
 	then echo "full-load activity as idle: not caught"; exit 1; fi
-	@grep -E '^idle +share of full load .* FAIL$$' $(POWER)/fault_idle.rpt
+	@grep -E '^idle +share of full load .* FAIL$$' $(POWER)/fault_idle/power.rpt
 	@echo "full-load activity as idle: caught"
