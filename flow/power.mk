@@ -57,11 +57,17 @@ $(POWER)/%.saif: $(POWER)/obj/power_sim flow/power_window.py
 power: $(foreach test,$(POWER_TESTS),$(POWER)/$(test).saif) flow/power.tcl flow/cell_classes.tcl $(BUILD)/views/limpet_wdm.lef
 	POWER_RUN=$(POWER_RUN) $(call POWER_TIMED,power) $(OPENROAD) flow/power.tcl 2>&1 | tee $(POWER)/power.log
 
-# the full-load activity given as the idle run's must fail the idle target
-check-power-fault: $(foreach test,$(POWER_TESTS),$(POWER)/$(test).saif) flow/power.tcl flow/cell_classes.tcl
-	@mkdir -p $(POWER)/fault_idle
+# the full-load activity given as the idle run's must fail the idle target, and a cell class
+# that the split does not know must leave the groups short of the total
+check-power-fault: $(foreach test,$(POWER_TESTS),$(POWER)/$(test).saif) flow/power.tcl flow/cell_classes.tcl tests/power/new_class.tcl
+	@mkdir -p $(POWER)/fault_idle $(POWER)/fault_class
 	@if POWER_RUN=$(POWER_RUN) POWER_IDLE_SAIF=$(POWER)/workload.saif POWER_REPORT=$(POWER)/fault_idle/power.rpt \
 	  $(OPENROAD) flow/power.tcl > $(POWER)/fault_idle/power.log 2>&1; \
 	then echo "full-load activity as idle: not caught"; exit 1; fi
 	@grep -E '^idle +share of full load .* FAIL$$' $(POWER)/fault_idle/power.rpt
 	@echo "full-load activity as idle: caught"
+	@if POWER_RUN=$(POWER_RUN) POWER_CLASSES=tests/power/new_class.tcl POWER_REPORT=$(POWER)/fault_class/power.rpt \
+	  $(OPENROAD) flow/power.tcl > $(POWER)/fault_class/power.log 2>&1; \
+	then echo "unknown cell class: not caught"; exit 1; fi
+	@grep -E '^workload +groups add up .* FAIL$$' $(POWER)/fault_class/power.rpt
+	@echo "unknown cell class: caught"
