@@ -97,7 +97,49 @@ Specification gives in section Resets.
 Power
 =====
 
-At the typical corner, over one Walsh symbol of the testbench's runs on the final netlist, the
-standard cells draw 25.03 mW at full load, 2.71 mW at idle and 8.35 mW with 128 finger slots
-active, and the SRAMs 0.41 mW at full load (``make power``). The reports for the three loads are written to
-``build/limpet_wdm/power``.
+At the typical corner (1.20 V, 25 C), with the typical parasitics and over one Walsh symbol of
+the testbench's runs on the final netlist, the standard cells draw 25.03 mW at full load, 2.71 mW
+at idle and 8.35 mW with 128 finger slots active. The SRAMs draw 0.41 mW at full load. The split
+below is from run route-04 (``make power``), in mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - full load
+     - idle
+     - 128 finger slots
+   * - clock tree (buffers, inverters and clock gates)
+     - 9.9658
+     - 2.3916
+     - 4.2868
+   * - registers
+     - 8.8180
+     - 0.3043
+     - 2.4878
+   * - combinational logic
+     - 6.2340
+     - 0.0000
+     - 1.5569
+   * - leakage of the standard cells
+     - 0.0159
+     - 0.0158
+     - 0.0160
+   * - standard cells
+     - 25.0338
+     - 2.7117
+     - 8.3475
+   * - SRAMs
+     - 0.4146
+     - 0.0026
+     - 0.0518
+
+At idle, 2.36 mW of the clock tree is drawn by the 142 clock buffers ahead of the clock gates.
+The registers that still draw power are the 78 flops outside the gates (``u_regs``,
+``u_axi_slave``, ``u_ingress`` and the reset synchronizers).
+
+``make power`` writes one report for each load into ``build/limpet_wdm/power``:
+``power_full.rpt``, ``power_idle.rpt`` and ``power_partial.rpt``. Each names its run, test, window,
+corner and parasitics, and gives the split above, the power of each unit with its SRAMs apart, and
+the two ratios and the share of gated flops against their limits. ``power_full.rpt`` also gives
+power and cell area by cell class. ``power.rpt`` holds the checks of all three loads.

@@ -978,10 +978,11 @@ list with its figure until it is mended.
    * - four-state simulation in which no control output is unknown after reset
      - ``reset-x``
      - a control output left unknown after reset (``check-netlist-faults``)
-   * - standard-cell power at idle, partial and full load, the two ratios, and the share of
-       flops behind clock gates
+   * - standard-cell power at idle, partial and full load, the two ratios, the share of flops
+       behind clock gates, and the split by group, unit and class adding up to the total
      - ``power``
-     - ``check-power-fault``
+     - the full-load activity given as idle, a cell class that the split does not know
+       (``check-power-fault``)
 
 The block is one level, so flat timing across a hierarchy does not apply. The SDC sets no slew
 limit on clock paths, so no clock-path slew script is needed beyond the sign-off's own clock-pin

@@ -96,7 +96,7 @@ its own in its place.
     make gds                # scan chains, clock trees, routing, antennas, fill, ECO and the GDS
     make views              # hand-off views: LEF, Liberty and SPEF for each corner, netlist, SDC, GDS
     make signoff            # rebuild to GDS, the whole sign-off and the project's own checks
-    make power              # standard-cell power at idle, partial and full load
+    make power              # power reports at idle, partial and full load, and the ratios
     make scan-shift         # shift through every scan chain of the final netlist
     make reset-x            # four-state run: no control output unknown after reset
     make check-final        # utilization, clock insertion delay and skew of the final design
