@@ -122,6 +122,11 @@ $(BUILD)/views/limpet_wdm.lef: $(STAMPS)/views.hash $(BUILD)/final.odb $(BUILD)/
 	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/final.gds $(BUILD)/views/
+	for corner in $(VIEW_CORNERS); do \
+	  awk -v corner=$$corner '/^\*C_UNIT/ { unit = $$2 } /^\*D_NET/ { nets++; total += $$3 } \
+	    END { printf "%-4s spef: %d nets, %.3f pF of wire (unit %s pF)\n", corner, nets, total * unit, unit }' \
+	    $(BUILD)/views/limpet_wdm_$$corner.spef; \
+	done
 	ls -l $(BUILD)/views
 
 # the project's own checks of the final design: utilization, clock insertion and skew at

@@ -26,12 +26,42 @@ Views
    * - ``limpet_wdm_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing models with the routed clock tree, one corner each
    * - ``limpet_wdm_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - parasitics extracted with the kit's rules
+     - parasitics of each corner
    * - ``limpet_wdm.func.sdc``, ``limpet_wdm.shift.sdc``
      - constraints of the functional and scan shift modes
 
-Each timing model is written in a session that has only its own corner loaded, so the fast model
-never carries slow delays. The clock ports get no driving cell while a model is written.
+The parasitics are extracted with the kit's OpenRCX pattern rules, as sign-off extracts them.
+The slow and fast corners take the maximum and minimum capacitance by scaling that extraction in
+the SPEF unit line, so a reader of the files must apply ``*C_UNIT``. Resistance is nominal at every
+corner. For run route-04 the three files equal sign-off's, apart from the date line.
+
+.. list-table:: Signal wire capacitance (route-04)
+   :header-rows: 1
+
+   * - corner
+     - ``*C_UNIT``
+     - wire capacitance (pF)
+   * - slow
+     - 1.12 PF
+     - 606.784
+   * - typical
+     - 1 PF
+     - 541.772
+   * - fast
+     - 0.88 PF
+     - 476.759
+
+Each timing model is written from its own corner's SPEF and the functional constraints, in a
+session that has only that corner loaded, so the fast model never carries slow delays. The models
+are nominal. They hold no on-chip variation derate and no clock uncertainty, and the constraints'
+driving cells are left out, so the chip times its own drivers into the block's pins and applies
+its own derates to the models' arcs. Clock insertion counts from an ideal edge at ``clk`` and
+``ctrl_clk``. The mean ``clk`` arrival at the registers is therefore lower in the models than the
+figures under Clocks by the delay of the constraints' ``sg13g2_buf_2`` on the clock port, 0.37 ns
+at slow, 0.21 ns typical and 0.12 ns fast in route-04. An output pin's capacitance in a model is
+the block's own load on that net, and its delay table is indexed by the whole load, so the chip's
+timer must add the pin's capacitance to the load it sees, as OpenSTA does. The models' arcs are
+compared with sign-off's paths in the run record views of route-04.
 
 Outline and pins
 ================

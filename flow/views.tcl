@@ -23,14 +23,46 @@ if {$corner eq "typ"} {
 }
 
 # parasitics
+# sign-off extracts every corner with the nominal rules and scales all capacitance by the
+# corner's factor in the unit line of the spef, resistance unchanged. the same is done here.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $views/limpet_wdm_$corner.spef
-read_spef $views/limpet_wdm_$corner.spef
+set nominal $build/views_$corner.nominal.spef
+write_spef $nominal
+
+set scale [expr {[dict exists $corner_capacitance $corner] ? [dict get $corner_capacitance $corner] : 1}]
+set spef $views/limpet_wdm_$corner.spef
+set source [open $nominal r]
+set target [open $spef w]
+set scaled 0
+while {[gets $source line] >= 0} {
+  if {[string match {\*C_UNIT *} $line]} {
+    if {$line ne "*C_UNIT 1 PF"} { utl::error FLW 701 "unexpected capacitance unit in $nominal: $line" }
+    puts $target "*C_UNIT $scale PF"
+    set scaled 1
+    break
+  }
+  puts $target $line
+}
+if {!$scaled} { utl::error FLW 702 "no capacitance unit in the header of $nominal" }
+fcopy $source $target
+close $source
+close $target
+file delete $nominal
+puts "spef $corner: capacitance scaled by $scale"
 
 # timing model with the routed clock tree
+# the chip times its own drivers into the block's pins, so the constraints' driving cells
+# are left out. write_timing_model would count them into every arc.
+read_spef $spef
 set clock_tree_built 1
+rename set_driving_cell kept_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(FUNC_SDC)
-# the clock ports' driving cell would be counted into every arc of the model
-set_input_transition 0 [get_ports {clk ctrl_clk}]
+rename set_driving_cell {}
+rename kept_driving_cell set_driving_cell
+# the constraints' clock arrivals make the timer reduce every net with the output loads on
+# it, and the model takes those loads off again. reading the parasitics again drops the
+# reduced nets, so the output arcs don't count the load twice (30 ps at typ).
+read_spef $spef
 write_timing_model -library_name limpet_wdm_$corner -cell_name limpet_wdm $views/limpet_wdm_$corner.lib
