@@ -35,7 +35,7 @@ endef
 COMMON := flow/common.tcl flow/kit.tcl flow/settings.tcl
 
 .PHONY: all synth floorplan macros pins scan pdn global-place repair detail-place report \
-  chains cts cts-repair global-route antennas detail-route fill eco route final gds views \
+  chains cts cts-repair global-route antennas detail-route fill eco route final gds views check-lef-antenna \
   check-final check-tm2 check-final-faults power-sources signoff \
   synth-lanes check-floorplan check-faults picture route-picture bench function bench-other-lanes early ci clean FORCE
 .DEFAULT_GOAL := all
@@ -109,18 +109,22 @@ gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 	$(call TIMED,gds) $(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
 
-# hand-off views: parasitics and a timing model for each corner, abstract, netlist,
-# constraints and the gds
+# hand-off views: parasitics and a timing model for each corner, the abstract with its pin
+# antennas, netlist, constraints and the gds
 VIEW_CORNERS := slow typ fast
+KIT_CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+KIT_SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 views: $(BUILD)/views/limpet_wdm.lef
 $(STAMPS)/views.hash: FORCE
-	$(call stamp,flow/views.tcl flow/kit.tcl $(FUNC_SDC) $(SHIFT_SDC),)
+	$(call stamp,flow/views.tcl flow/pin_antennas.tcl flow/check_lef_antenna.py flow/kit.tcl $(FUNC_SDC) $(SHIFT_SDC),)
 $(BUILD)/views/limpet_wdm.lef: $(STAMPS)/views.hash $(BUILD)/final.odb $(BUILD)/final.gds
 	@mkdir -p $(BUILD)/views
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(call TIMED,views_$$corner) $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
+	$(OPENROAD) flow/pin_antennas.tcl > $(LOGS)/pin_antennas.log 2>&1 || { tail -20 $(LOGS)/pin_antennas.log; exit 1; }
+	$(PYTHON_EXE) flow/check_lef_antenna.py $@
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/final.gds $(BUILD)/views/
 	for corner in $(VIEW_CORNERS); do \
 	  awk -v corner=$$corner '/^\*C_UNIT/ { unit = $$2 } /^\*D_NET/ { nets++; total += $$3 } \
@@ -128,6 +132,20 @@ $(BUILD)/views/limpet_wdm.lef: $(STAMPS)/views.hash $(BUILD)/final.odb $(BUILD)/
 	    $(BUILD)/views/limpet_wdm_$$corner.spef; \
 	done
 	ls -l $(BUILD)/views
+
+# the antenna check passes on the abstract and fails on a copy with one pin's areas taken
+# out, and the annotation stops on a cell pin whose area the kit's abstract lacks
+check-lef-antenna: $(BUILD)/views/limpet_wdm.lef
+	@mkdir -p $(BUILD)/faults
+	$(PYTHON_EXE) flow/check_lef_antenna.py $<
+	$(PYTHON_EXE) tests/faults/lef_antenna.py $< $(BUILD)/faults/lef_antenna.lef dsp_valid
+	if $(PYTHON_EXE) flow/check_lef_antenna.py $(BUILD)/faults/lef_antenna.lef > $(BUILD)/faults/lef_antenna.log 2>&1; \
+	then echo "lef_antenna: not caught"; exit 1; else echo "lef_antenna: caught"; grep '^fail' $(BUILD)/faults/lef_antenna.log; fi
+	sed '/^MACRO sg13g2_dlygate4sd3_1$$/,/^END sg13g2_dlygate4sd3_1$$/{/ANTENNAGATEAREA/d}' $(KIT_CELL_LEF) \
+	  > $(BUILD)/faults/cells_no_gate.lef
+	if PIN_ANTENNA_LEFS="$(BUILD)/faults/cells_no_gate.lef $(KIT_SRAM_LEF)" PIN_ANTENNA_OUT=$(BUILD)/faults/cells_no_gate_out.lef \
+	  PIN_ANTENNA_REPORT=$(BUILD)/faults/cells_no_gate.rpt $(OPENROAD) flow/pin_antennas.tcl > $(BUILD)/faults/cells_no_gate.log 2>&1; \
+	then echo "cells_no_gate: not caught"; exit 1; else echo "cells_no_gate: caught"; grep '^\[ERROR' $(BUILD)/faults/cells_no_gate.log; fi
 
 # the project's own checks of the final design: utilization, clock insertion and skew at
 # each corner, and topmetal2 spacing in the gds
@@ -220,7 +238,7 @@ early: $(BUILD)/9_placed.odb
 # sign-off command, and the project's own checks of the final design. every part runs even
 # when another fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 6
-OWN_CHECKS := check-final check-tm2 check-final-faults scan-shift reset-x check-netlist-faults power check-power-fault
+OWN_CHECKS := check-final check-tm2 check-final-faults check-lef-antenna scan-shift reset-x check-netlist-faults power check-power-fault
 signoff:
 	$(MAKE) gds views
 	failed=""; \

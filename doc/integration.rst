@@ -20,7 +20,8 @@ Views
    * - ``limpet_wdm.gds``
      - layout with the kit's cell and SRAM layouts merged
    * - ``limpet_wdm.lef``
-     - abstract, with obstructions over every layer that the block occupies
+     - abstract, with obstructions over every layer that the block occupies and the antenna areas
+       of every signal pin
    * - ``limpet_wdm.v``
      - netlist, fill cells left out
    * - ``limpet_wdm_slow.lib``, ``_typ.lib``, ``_fast.lib``
@@ -80,6 +81,24 @@ The die is 3780.00 x 945.00 um (3.5721 mm\ :sup:`2`), and the core is inset by 1
      - ``sm_*``
    * - west
      - ``s_axi_*``, ``ctrl_clk``, ``ctrl_rst_n``, ``scan_*``, ``test_mode``
+
+Pin antennas
+============
+
+The abstract that OpenROAD writes states no antenna data, so a chip net into one of the block's
+inputs could break the antenna rule in the chip's GDS while the block's own check passes. The
+flow therefore gives every signal pin its areas after the abstract is written, summed from the
+final database and the kit's cell abstract and stated on the layer that the pin is drawn on. An
+input states ``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``, the gate area of the cell inputs on
+its net inside the block. For most inputs that is the port buffer or the hold delay cell beside
+the pin, as for ``dsp_valid`` with 0.1092 um\ :sup:`2` of ``sg13g2_dlygate4sd3_1``, and for
+``clk`` the two ``sg13g2_buf_16`` at the root of its tree with 2.9016 um\ :sup:`2`. The 27 unread
+AXI inputs reach no cell and state 0. An output states ``ANTENNADIFFAREA``, the diffusion of its
+driver, as for ``sm_valid`` with 0.7086 um\ :sup:`2` of ``sg13g2_buf_1``, together with any diode on
+the net. ``test_mode`` also states the 32.2464 um\ :sup:`2` of its 16 diodes inside the block. The
+block's own wire on these nets is not stated, so the chip's check weighs only the chip's metal
+against the stated gate area, and the chip's antenna repair must protect its long nets into the
+inputs. ``make check-lef-antenna`` checks that every signal pin of the abstract states its area.
 
 Supplies
 ========

@@ -16,9 +16,9 @@ read_lef $sram_lef
 foreach lib [set ${corner}_libs] { read_liberty $lib }
 read_db $build/final.odb
 
-# abstract and netlist, once
+# abstract and netlist, once. the abstract gets its pin antennas in a later step.
 if {$corner eq "typ"} {
-  write_abstract_lef -bloat_occupied_layers $views/limpet_wdm.lef
+  write_abstract_lef -bloat_occupied_layers $build/limpet_wdm.abstract.lef
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/limpet_wdm.v
 }
 
