@@ -35,7 +35,8 @@ endef
 COMMON := flow/common.tcl flow/kit.tcl flow/settings.tcl
 
 .PHONY: all synth floorplan macros pins scan pdn global-place repair detail-place report \
-  chains cts cts-repair global-route antennas detail-route fill eco route final gds views check-lef-antenna \
+  chains cts cts-repair global-route antennas detail-route fill eco route final gds views \
+  scan-description check-lef-antenna check-scan-description \
   check-final check-tm2 check-final-faults power-sources signoff \
   synth-lanes check-floorplan check-faults picture route-picture bench function bench-other-lanes early ci clean FORCE
 .DEFAULT_GOAL := all
@@ -110,11 +111,11 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 	$(call TIMED,gds) $(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
 
 # hand-off views: parasitics and a timing model for each corner, the abstract with its pin
-# antennas, netlist, constraints and the gds
+# antennas, netlist, constraints, gds and the scan chains
 VIEW_CORNERS := slow typ fast
 KIT_CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 KIT_SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-views: $(BUILD)/views/limpet_wdm.lef
+views: $(BUILD)/views/limpet_wdm.lef $(BUILD)/views/limpet_wdm.scan.csv
 $(STAMPS)/views.hash: FORCE
 	$(call stamp,flow/views.tcl flow/pin_antennas.tcl flow/check_lef_antenna.py flow/kit.tcl $(FUNC_SDC) $(SHIFT_SDC),)
 $(BUILD)/views/limpet_wdm.lef: $(STAMPS)/views.hash $(BUILD)/final.odb $(BUILD)/final.gds
@@ -133,6 +134,16 @@ $(BUILD)/views/limpet_wdm.lef: $(STAMPS)/views.hash $(BUILD)/final.odb $(BUILD)/
 	done
 	ls -l $(BUILD)/views
 
+# scan chains traced through the final database, with the shift settings
+scan-description: $(BUILD)/views/limpet_wdm.scan.csv
+$(STAMPS)/scan_description.hash: FORCE
+	$(call stamp,flow/scan_description.tcl flow/kit.tcl flow/settings.tcl $(SHIFT_SDC),)
+$(BUILD)/views/limpet_wdm.scan.csv: $(STAMPS)/scan_description.hash $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/views
+	$(OPENROAD) flow/scan_description.tcl > $(LOGS)/scan_description.log 2>&1 \
+	  || { tail -5 $(LOGS)/scan_description.log; exit 1; }
+	grep -E '^(chain|scan description)' $(LOGS)/scan_description.log
+
 # the antenna check passes on the abstract and fails on a copy with one pin's areas taken
 # out, and the annotation stops on a cell pin whose area the kit's abstract lacks
 check-lef-antenna: $(BUILD)/views/limpet_wdm.lef
@@ -146,6 +157,17 @@ check-lef-antenna: $(BUILD)/views/limpet_wdm.lef
 	if PIN_ANTENNA_LEFS="$(BUILD)/faults/cells_no_gate.lef $(KIT_SRAM_LEF)" PIN_ANTENNA_OUT=$(BUILD)/faults/cells_no_gate_out.lef \
 	  PIN_ANTENNA_REPORT=$(BUILD)/faults/cells_no_gate.rpt $(OPENROAD) flow/pin_antennas.tcl > $(BUILD)/faults/cells_no_gate.log 2>&1; \
 	then echo "cells_no_gate: not caught"; exit 1; else echo "cells_no_gate: caught"; grep '^\[ERROR' $(BUILD)/faults/cells_no_gate.log; fi
+
+# the chain trace fails on a database with one scan data input left open
+check-scan-description: $(BUILD)/views/limpet_wdm.scan.csv
+	@mkdir -p $(BUILD)/faults
+	flop=$$(awk -F, '$$1 == "1" { split($$8, order, " "); print order[100] }' $<); \
+	openroad -python -no_init -exit tests/faults/scan_break.py $(BUILD)/final.odb $(BUILD)/faults/scan_break.odb "$$flop" \
+	  > $(BUILD)/faults/scan_break.log 2>&1 || { tail -5 $(BUILD)/faults/scan_break.log; exit 1; }
+	if SCAN_ODB=$(BUILD)/faults/scan_break.odb SCAN_CSV=$(BUILD)/faults/scan_break.csv \
+	  $(OPENROAD) flow/scan_description.tcl >> $(BUILD)/faults/scan_break.log 2>&1; \
+	then echo "scan_break: not caught"; exit 1; else echo "scan_break: caught"; grep '^\[ERROR' $(BUILD)/faults/scan_break.log; fi
+	rm $(BUILD)/faults/scan_break.odb
 
 # the project's own checks of the final design: utilization, clock insertion and skew at
 # each corner, and topmetal2 spacing in the gds
@@ -238,7 +260,7 @@ early: $(BUILD)/9_placed.odb
 # sign-off command, and the project's own checks of the final design. every part runs even
 # when another fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 6
-OWN_CHECKS := check-final check-tm2 check-final-faults check-lef-antenna scan-shift reset-x check-netlist-faults power check-power-fault
+OWN_CHECKS := check-final check-tm2 check-final-faults check-lef-antenna check-scan-description scan-shift reset-x check-netlist-faults power check-power-fault
 signoff:
 	$(MAKE) gds views
 	failed=""; \

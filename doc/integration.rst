@@ -138,10 +138,39 @@ Test and reset
 ==============
 
 In functional use, ``scan_en`` and ``test_mode`` must be held at 0. Scan shift runs at 20 MHz on
-both clocks with both inputs at 1. The sixteen chains go from ``scan_in[i]`` to ``scan_out[i]``:
-chains 0 to 14 on ``clk`` (508 or 509 flops each) and chain 15 on ``ctrl_clk`` (134 flops). The
-reset inputs are asynchronous and must be held for the minimum lengths that the Limpet-WDM
-Specification gives in section Resets.
+both clocks with both inputs at 1. The reset inputs are asynchronous and must be held for the
+minimum lengths that the Limpet-WDM Specification gives in section Resets.
+
+Scan chains
+===========
+
+The sixteen chains go from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk`` flops
+(508 or 509 each) and chain 15 the 134 ``ctrl_clk`` flops, 7,763 flops in all (route-04). The four
+flops of the reset synchronizers are on no chain. Scan data enters each flop on ``SCD`` and leaves
+on ``Q``, and buffers and hold delay cells stand between some of them.
+
+``limpet_wdm.scan.csv`` is traced through the final database from each ``scan_in`` port to its
+``scan_out`` port, and its writer stops on a break, a fork or a scan flop outside the chains. Its
+comment lines give the shift settings that the scan shift constraints hold, the values of
+``scan_en`` and ``test_mode`` and the clock frequency. Each chain then has one row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``chain``
+     - chain number, the bit of its scan ports
+   * - ``clock``
+     - clock port of its flops
+   * - ``length``
+     - number of flops
+   * - ``scan_in``, ``scan_out``
+     - its ports
+   * - ``first``, ``last``
+     - instance names of the flops next to ``scan_in`` and ``scan_out``
+   * - ``order``
+     - every flop's instance name from ``scan_in`` to ``scan_out``, separated by spaces
 
 Power
 =====
