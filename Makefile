@@ -36,7 +36,7 @@ COMMON := flow/common.tcl flow/kit.tcl flow/settings.tcl
 
 .PHONY: all synth floorplan macros pins scan pdn global-place repair detail-place report \
   chains cts cts-repair global-route antennas detail-route fill eco route final gds views \
-  scan-description check-lef-antenna check-scan-description \
+  scan-description handoff check-lef-antenna check-scan-description \
   check-final check-tm2 check-final-faults power-sources signoff \
   synth-lanes check-floorplan check-faults picture route-picture bench function bench-other-lanes early ci clean FORCE
 .DEFAULT_GOAL := all
@@ -111,42 +111,56 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 	$(call TIMED,gds) $(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
 
 # hand-off views: parasitics and a timing model for each corner, the abstract with its pin
-# antennas, netlist, constraints, gds and the scan chains
+# antennas, netlist, constraints, gds and the scan chains. handoff adds the power reports.
+VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 KIT_CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 KIT_SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-views: $(BUILD)/views/limpet_wdm.lef $(BUILD)/views/limpet_wdm.scan.csv
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).scan.csv
 $(STAMPS)/views.hash: FORCE
 	$(call stamp,flow/views.tcl flow/pin_antennas.tcl flow/check_lef_antenna.py flow/kit.tcl $(FUNC_SDC) $(SHIFT_SDC),)
-$(BUILD)/views/limpet_wdm.lef: $(STAMPS)/views.hash $(BUILD)/final.odb $(BUILD)/final.gds
-	@mkdir -p $(BUILD)/views
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.hash $(BUILD)/final.odb $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(call TIMED,views_$$corner) $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	$(OPENROAD) flow/pin_antennas.tcl > $(LOGS)/pin_antennas.log 2>&1 || { tail -20 $(LOGS)/pin_antennas.log; exit 1; }
 	$(PYTHON_EXE) flow/check_lef_antenna.py $@
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/final.gds $(BUILD)/views/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
 	for corner in $(VIEW_CORNERS); do \
 	  awk -v corner=$$corner '/^\*C_UNIT/ { unit = $$2 } /^\*D_NET/ { nets++; total += $$3 } \
 	    END { printf "%-4s spef: %d nets, %.3f pF of wire (unit %s pF)\n", corner, nets, total * unit, unit }' \
-	    $(BUILD)/views/limpet_wdm_$$corner.spef; \
+	    $(VIEWS)/$(DESIGN)_$$corner.spef; \
 	done
-	ls -l $(BUILD)/views
 
 # scan chains traced through the final database, with the shift settings
-scan-description: $(BUILD)/views/limpet_wdm.scan.csv
+scan-description: $(VIEWS)/$(DESIGN).scan.csv
 $(STAMPS)/scan_description.hash: FORCE
 	$(call stamp,flow/scan_description.tcl flow/kit.tcl flow/settings.tcl $(SHIFT_SDC),)
-$(BUILD)/views/limpet_wdm.scan.csv: $(STAMPS)/scan_description.hash $(BUILD)/final.odb
-	@mkdir -p $(BUILD)/views
+$(VIEWS)/$(DESIGN).scan.csv: $(STAMPS)/scan_description.hash $(BUILD)/final.odb
+	@mkdir -p $(VIEWS)
 	$(OPENROAD) flow/scan_description.tcl > $(LOGS)/scan_description.log 2>&1 \
 	  || { tail -5 $(LOGS)/scan_description.log; exit 1; }
 	grep -E '^(chain|scan description)' $(LOGS)/scan_description.log
 
+# the views and the three power reports in one folder, and nothing else there
+POWER_REPORTS := $(foreach load,idle partial full,$(BUILD)/power/power_$(load).rpt)
+HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(notdir $(FUNC_SDC) $(SHIFT_SDC)) $(DESIGN).scan.csv \
+  $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) $(notdir $(POWER_REPORTS))
+handoff: views power
+	for report in $(POWER_REPORTS); do \
+	  test -s $$report || { echo "handoff: $$report is missing"; exit 1; }; \
+	done
+	cp $(POWER_REPORTS) $(VIEWS)/
+	diff <(printf '%s\n' $(HANDOFF_FILES) | sort) <(ls $(VIEWS) | sort) \
+	  || { echo "handoff: $(VIEWS) differs from the hand-off list"; exit 1; }
+	ls -l $(VIEWS)
+
 # the antenna check passes on the abstract and fails on a copy with one pin's areas taken
 # out, and the annotation stops on a cell pin whose area the kit's abstract lacks
-check-lef-antenna: $(BUILD)/views/limpet_wdm.lef
+check-lef-antenna: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(BUILD)/faults
 	$(PYTHON_EXE) flow/check_lef_antenna.py $<
 	$(PYTHON_EXE) tests/faults/lef_antenna.py $< $(BUILD)/faults/lef_antenna.lef dsp_valid
@@ -159,7 +173,7 @@ check-lef-antenna: $(BUILD)/views/limpet_wdm.lef
 	then echo "cells_no_gate: not caught"; exit 1; else echo "cells_no_gate: caught"; grep '^\[ERROR' $(BUILD)/faults/cells_no_gate.log; fi
 
 # the chain trace fails on a database with one scan data input left open
-check-scan-description: $(BUILD)/views/limpet_wdm.scan.csv
+check-scan-description: $(VIEWS)/$(DESIGN).scan.csv
 	@mkdir -p $(BUILD)/faults
 	flop=$$(awk -F, '$$1 == "1" { split($$8, order, " "); print order[100] }' $<); \
 	openroad -python -no_init -exit tests/faults/scan_break.py $(BUILD)/final.odb $(BUILD)/faults/scan_break.odb "$$flop" \
@@ -172,7 +186,7 @@ check-scan-description: $(BUILD)/views/limpet_wdm.scan.csv
 # the project's own checks of the final design: utilization, clock insertion and skew at
 # each corner, and topmetal2 spacing in the gds
 CHECK_CORNERS := slow fast
-check-final: $(BUILD)/views/limpet_wdm.lef
+check-final: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(BUILD)/checks
 	for corner in $(CHECK_CORNERS); do \
 	  VIEW_CORNER=$$corner CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/views/limpet_wdm_$$corner.spef \
@@ -185,7 +199,7 @@ check-tm2: $(BUILD)/final.gds
 
 # each check above seen to fail on a bad input: a database without a clock tree, and a
 # gds with two wide topmetal2 lines too close
-check-final-faults: $(BUILD)/views/limpet_wdm.lef
+check-final-faults: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(BUILD)/faults
 	if VIEW_CORNER=slow CHECK_ODB=$(BUILD)/9_placed.odb CHECK_SPEF=$(BUILD)/views/limpet_wdm_slow.spef \
 	  $(OPENROAD) flow/check_final.tcl > $(BUILD)/faults/no_tree.log 2>&1; \

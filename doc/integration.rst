@@ -7,10 +7,12 @@ and fast corners. The figures below are from run route-04, the database that pas
 sign-off. The behaviour at the ports is given in the Limpet-WDM Interface, and the clocks, resets
 and floorplan in the Limpet-WDM Specification.
 
-Views
-=====
+Hand-off views
+==============
 
-``make views`` writes the views into ``build/limpet_wdm/views`` from the final database.
+``make views`` writes the views of the final database into ``build/limpet_wdm/views``.
+``make handoff`` adds the three reports of ``make power`` and fails unless the folder then holds
+exactly these files.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +32,10 @@ Views
      - parasitics of each corner
    * - ``limpet_wdm.func.sdc``, ``limpet_wdm.shift.sdc``
      - constraints of the functional and scan shift modes
+   * - ``limpet_wdm.scan.csv``
+     - scan chains and shift settings
+   * - ``power_full.rpt``, ``power_idle.rpt``, ``power_partial.rpt``
+     - power at the three loads
 
 The parasitics are extracted with the kit's OpenRCX pattern rules, as sign-off extracts them.
 The slow and fast corners take the maximum and minimum capacitance by scaling that extraction in
