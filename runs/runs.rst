@@ -135,7 +135,11 @@ Routing columns stay empty until a run reaches global routing.
      - 59,387
      - `route-04`_
 
+The hand-off views written from route-04, and their comparison with sign-off, are recorded in
+`views of route-04`_.
+
 .. _route-04: route-04.rst
+.. _views of route-04: views-route04.rst
 .. _place-01 and place-02: place-01-02.rst
 .. _route-01: route-01.rst
 .. _place-05: place-05.rst
