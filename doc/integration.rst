@@ -7,10 +7,12 @@ and fast corners. The figures below are from run route-04, the database that pas
 sign-off. The behaviour at the ports is given in the Limpet-WDM Interface, and the clocks, resets
 and floorplan in the Limpet-WDM Specification.
 
-Views
-=====
+Hand-off views
+==============
 
-``make views`` writes the views into ``build/limpet_wdm/views`` from the final database.
+``make views`` writes the views of the final database into ``build/limpet_wdm/views``.
+``make handoff`` adds the three reports of ``make power`` and fails unless the folder then holds
+exactly these files.
 
 .. list-table::
    :header-rows: 1
@@ -20,18 +22,53 @@ Views
    * - ``limpet_wdm.gds``
      - layout with the kit's cell and SRAM layouts merged
    * - ``limpet_wdm.lef``
-     - abstract, with obstructions over every layer that the block occupies
+     - abstract, with obstructions over every layer that the block occupies and the antenna areas
+       of every signal pin
    * - ``limpet_wdm.v``
      - netlist, fill cells left out
    * - ``limpet_wdm_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing models with the routed clock tree, one corner each
    * - ``limpet_wdm_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - parasitics extracted with the kit's rules
+     - parasitics of each corner
    * - ``limpet_wdm.func.sdc``, ``limpet_wdm.shift.sdc``
      - constraints of the functional and scan shift modes
+   * - ``limpet_wdm.scan.csv``
+     - scan chains and shift settings
+   * - ``power_full.rpt``, ``power_idle.rpt``, ``power_partial.rpt``
+     - power at the three loads
 
-Each timing model is written in a session that has only its own corner loaded, so the fast model
-never carries slow delays. The clock ports get no driving cell while a model is written.
+The parasitics are extracted with the kit's OpenRCX pattern rules, as sign-off extracts them.
+The slow and fast corners take the maximum and minimum capacitance by scaling that extraction in
+the SPEF unit line, so a reader of the files must apply ``*C_UNIT``. Resistance is nominal at every
+corner. For run route-04 the three files equal sign-off's, apart from the date line.
+
+.. list-table:: Signal wire capacitance (route-04)
+   :header-rows: 1
+
+   * - corner
+     - ``*C_UNIT``
+     - wire capacitance (pF)
+   * - slow
+     - 1.12 PF
+     - 606.784
+   * - typical
+     - 1 PF
+     - 541.772
+   * - fast
+     - 0.88 PF
+     - 476.759
+
+Each timing model is written from its own corner's SPEF and the functional constraints, in a
+session that has only that corner loaded, so the fast model never carries slow delays. The models
+are nominal. They hold no on-chip variation derate and no clock uncertainty, and the constraints'
+driving cells are left out, so the chip times its own drivers into the block's pins and applies
+its own derates to the models' arcs. Clock insertion counts from an ideal edge at ``clk`` and
+``ctrl_clk``. The mean ``clk`` arrival at the registers is therefore lower in the models than the
+figures under Clocks by the delay of the constraints' ``sg13g2_buf_2`` on the clock port, 0.37 ns
+at slow, 0.21 ns typical and 0.12 ns fast in route-04. An output pin's capacitance in a model is
+the block's own load on that net, and its delay table is indexed by the whole load, so the chip's
+timer must add the pin's capacitance to the load it sees, as OpenSTA does. The models' arcs are
+compared with sign-off's paths in the run record views of route-04.
 
 Outline and pins
 ================
@@ -50,6 +87,24 @@ The die is 3780.00 x 945.00 um (3.5721 mm\ :sup:`2`), and the core is inset by 1
      - ``sm_*``
    * - west
      - ``s_axi_*``, ``ctrl_clk``, ``ctrl_rst_n``, ``scan_*``, ``test_mode``
+
+Pin antennas
+============
+
+The abstract that OpenROAD writes states no antenna data, so a chip net into one of the block's
+inputs could break the antenna rule in the chip's GDS while the block's own check passes. The
+flow therefore gives every signal pin its areas after the abstract is written, summed from the
+final database and the kit's cell abstract and stated on the layer that the pin is drawn on. An
+input states ``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``, the gate area of the cell inputs on
+its net inside the block. For most inputs that is the port buffer or the hold delay cell beside
+the pin, as for ``dsp_valid`` with 0.1092 um\ :sup:`2` of ``sg13g2_dlygate4sd3_1``, and for
+``clk`` the two ``sg13g2_buf_16`` at the root of its tree with 2.9016 um\ :sup:`2`. The 27 unread
+AXI inputs reach no cell and state 0. An output states ``ANTENNADIFFAREA``, the diffusion of its
+driver, as for ``sm_valid`` with 0.7086 um\ :sup:`2` of ``sg13g2_buf_1``, together with any diode on
+the net. ``test_mode`` also states the 32.2464 um\ :sup:`2` of its 16 diodes inside the block. The
+block's own wire on these nets is not stated, so the chip's check weighs only the chip's metal
+against the stated gate area, and the chip's antenna repair must protect its long nets into the
+inputs. ``make check-lef-antenna`` checks that every signal pin of the abstract states its area.
 
 Supplies
 ========
@@ -89,10 +144,39 @@ Test and reset
 ==============
 
 In functional use, ``scan_en`` and ``test_mode`` must be held at 0. Scan shift runs at 20 MHz on
-both clocks with both inputs at 1. The sixteen chains go from ``scan_in[i]`` to ``scan_out[i]``:
-chains 0 to 14 on ``clk`` (508 or 509 flops each) and chain 15 on ``ctrl_clk`` (134 flops). The
-reset inputs are asynchronous and must be held for the minimum lengths that the Limpet-WDM
-Specification gives in section Resets.
+both clocks with both inputs at 1. The reset inputs are asynchronous and must be held for the
+minimum lengths that the Limpet-WDM Specification gives in section Resets.
+
+Scan chains
+===========
+
+The sixteen chains go from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk`` flops
+(508 or 509 each) and chain 15 the 134 ``ctrl_clk`` flops, 7,763 flops in all (route-04). The four
+flops of the reset synchronizers are on no chain. Scan data enters each flop on ``SCD`` and leaves
+on ``Q``, and buffers and hold delay cells stand between some of them.
+
+``limpet_wdm.scan.csv`` is traced through the final database from each ``scan_in`` port to its
+``scan_out`` port, and its writer stops on a break, a fork or a scan flop outside the chains. Its
+comment lines give the shift settings that the scan shift constraints hold, the values of
+``scan_en`` and ``test_mode`` and the clock frequency. Each chain then has one row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``chain``
+     - chain number, the bit of its scan ports
+   * - ``clock``
+     - clock port of its flops
+   * - ``length``
+     - number of flops
+   * - ``scan_in``, ``scan_out``
+     - its ports
+   * - ``first``, ``last``
+     - instance names of the flops next to ``scan_in`` and ``scan_out``
+   * - ``order``
+     - every flop's instance name from ``scan_in`` to ``scan_out``, separated by spaces
 
 Power
 =====
