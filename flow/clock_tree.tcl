@@ -122,6 +122,256 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 estimate_parasitics -placement
 
+# sram clock taps
+# each pair of sram clock pins gets a buffer of its own, beside the driver of the nearest
+# ungated clk net that is early enough, so the long wire to the macro loads that buffer
+# and not the trunk. delay buffers are added ahead of it once the registers are balanced.
+proc ungated_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    lappend nets {*}[ungated_nets [[$inst findITerm X] getNet]]
+  }
+  return $nets
+}
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+proc pin_centre {inst} {
+  lassign [[$inst findITerm A_CLK] getAvgXY] ok ax ay
+  lassign [[$inst findITerm B_CLK] getAvgXY] ok bx by
+  return [list [expr {($ax + $bx) / 2}] [expr {($ay + $by) / 2}]]
+}
+
+set latest [expr {[mean_clock_arrival clk] - $clock_sram_lead - $clock_sram_buffer_delay}]
+set taps {}
+foreach net [ungated_nets [$block findNet clk]] {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set arrival [pin_arrival [$driver getName]/[[$iterm getMTerm] getName]]
+    lassign [$iterm getAvgXY] ok x y
+    if {$arrival < $latest} { lappend taps [list $net $x $y] }
+  }
+}
+puts "[llength $taps] ungated clk nets early enough to tap"
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set sram_buffers {}
+set index 0
+foreach inst $srams {
+  lassign [pin_centre $inst] cx cy
+  set tap ""
+  set nearest 1e12
+  foreach candidate $taps {
+    lassign $candidate net x y
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$distance < $nearest} {
+      set tap $candidate
+      set nearest $distance
+    }
+  }
+  lassign $tap net x y
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set sram_net [odb::dbNet_create $block sram_clock_$index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm X] connect $sram_net
+  foreach pin {A_CLK B_CLK} { [$inst findITerm $pin] connect $sram_net }
+  lappend sram_buffers $buffer
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# gated groups balanced
+# each gate's subtree is built on its own, so the groups of registers behind the gates
+# reach their clock pins up to 0.7 ns apart. an early group gets a chain of buffers ahead
+# of its gate, sized from the group's mean arrival, one gate level after the other.
+proc clock_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+proc gate_groups {net gate level} {
+  if {$net eq "NULL"} return
+  lappend ::clk_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      gate_groups [clock_output_net $inst] $gate $level
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      dict set ::gate_level [$inst getName] [expr {$level + 1}]
+      dict set ::gate_parent [$inst getName] $gate
+      gate_groups [clock_output_net $inst] [$inst getName] [expr {$level + 1}]
+    } elseif {![[$inst getMaster] isBlock]} {
+      dict lappend ::gate_registers $gate [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+proc register_mean {} {
+  find_gate_groups
+  set pins {}
+  dict for {gate group} $::gate_registers { lappend pins {*}$group }
+  return [group_mean $pins]
+}
+proc find_gate_groups {} {
+  set ::gate_registers {}
+  set ::gate_level {}
+  set ::gate_parent {}
+  set ::clk_nets {}
+  gate_groups [[[ord::get_db_block] findBTerm clk] getNet] clk 0
+}
+proc group_mean {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [pin_arrival $pin]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+proc input_driver {inst pin} {
+  foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  utl::error FLW 701 "no driver on [$inst getName]/$pin"
+}
+
+# a chain of buffers beside a clock input. insert_buffer appends a number to the names
+# that it is given, so each new buffer is found as the driver of the input.
+proc delay_chain {inst pin count cell name} {
+  lassign [[$inst findITerm $pin] getAvgXY] ok x y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    insert_buffer -load_pins [get_pins [$inst getName]/$pin] -buffer_cell $cell \
+      -location [list [microns $x] [microns $y]] -buffer_name ${name}_${stage}_ -net_name ${name}_net_${stage}_
+    set inst [input_driver $inst $pin]
+    set pin A
+  }
+}
+
+find_gate_groups
+set balance_target 0.0
+set earliest ""
+set earliest_mean 1e9
+dict for {gate pins} $gate_registers {
+  set mean [group_mean $pins]
+  set balance_target [expr {max($balance_target, $mean)}]
+  if {$gate ne "clk" && $mean < $earliest_mean} {
+    set earliest $gate
+    set earliest_mean $mean
+  }
+}
+puts [format "gated groups %.3f to %.3f ns before balancing" $earliest_mean $balance_target]
+
+# the delay of a stage is measured on the earliest group
+delay_chain [$block findInst $earliest] CLK 1 $clock_balance_cell clock_balance_step
+estimate_parasitics -placement
+set balance_step [expr {[group_mean [dict get $gate_registers $earliest]] - $earliest_mean}]
+puts [format "one %s stage adds %.3f ns" $clock_balance_cell $balance_step]
+
+# a chain ahead of an outer gate also delays the gates inside it, so an outer gate gets
+# only what its least early group needs, and the inner gates the rest
+proc gate_need {gate} {
+  set need 1e9
+  if {[dict exists $::gate_registers $gate]} {
+    set need [expr {$::balance_target - [group_mean [dict get $::gate_registers $gate]]}]
+  }
+  dict for {inner outer} $::gate_parent {
+    if {$outer eq $gate} { set need [expr {min($need, [gate_need $inner])}] }
+  }
+  return $need
+}
+set chains 0
+foreach level [lsort -integer -unique [dict values $gate_level]] {
+  find_gate_groups
+  set added 0
+  dict for {gate pins} $gate_registers {
+    if {$gate eq "clk" || [dict get $gate_level $gate] != $level} continue
+    set need [gate_need $gate]
+    if {$need > 1e8} continue
+    set count [expr {int(floor($need / $balance_step + 0.5))}]
+    if {$count <= 0} continue
+    delay_chain [$block findInst $gate] CLK $count $clock_balance_cell clock_balance_$chains
+    incr chains
+    incr added $count
+  }
+  estimate_parasitics -placement
+  puts "gate level $level: $added balancing buffers"
+}
+
+# leaves balanced
+# the registers of one gate can spread over 600 um, and a leaf cut by span is a level
+# deeper, so every leaf is brought near the latest leaves by a chain ahead of its driver.
+# where the net also feeds tree cells, its registers are first moved onto a buffer of
+# their own, which is the chain's first stage.
+set leaves {}
+find_gate_groups
+foreach net $clk_nets {
+  set pins {}
+  set registers {}
+  set driver ""
+  set tree_loads 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      incr tree_loads
+    } else {
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $pins]} continue
+  lappend leaves [list [group_mean $pins] $driver $tree_loads $pins $registers]
+}
+set leaves [lsort -real -index 0 $leaves]
+puts [format "%d leaves from %.3f to %.3f ns" [llength $leaves] [lindex $leaves 0 0] [lindex $leaves end 0]]
+
+set leaf_chains 0
+set added 0
+foreach leaf $leaves {
+  lassign $leaf mean driver tree_loads pins registers
+  set count [expr {int(floor(($balance_target - $mean) / $balance_step + 0.25))}]
+  if {$count <= 0} continue
+  set name clock_leaf_balance_$leaf_chains
+  if {$tree_loads} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    # one name at a time, since a list of names would escape their brackets twice
+    set load_pins {}
+    foreach pin $pins { lappend load_pins [get_pins $pin] }
+    insert_buffer -load_pins $load_pins -buffer_cell sg13g2_buf_8 \
+      -location [list [microns [expr {$sum_x / [llength $registers]}]] [microns [expr {$sum_y / [llength $registers]}]]] \
+      -buffer_name ${name}_head_ -net_name ${name}_head_net_
+    set first [lindex $registers 0]
+    set driver [input_driver [$first getInst] [[$first getMTerm] getName]]
+    incr count -1
+  }
+  set input [expr {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
+  delay_chain $driver $input $count $clock_balance_cell $name
+  incr leaf_chains
+  incr added [expr {$count + ($tree_loads ? 1 : 0)}]
+}
+estimate_parasitics -placement
+puts "$leaf_chains leaf nets delayed by $added buffers"
+
+find_gate_groups
+set means {}
+dict for {gate pins} $gate_registers { lappend means [group_mean $pins] }
+puts [format "gated groups %.3f to %.3f ns after balancing" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+detailed_placement
+estimate_parasitics -placement
+
 # ctrl_clk balanced to clk
 # its tree is much smaller, so buffers at its root make up the difference in latency
 proc latency_gap {} {
@@ -152,101 +402,48 @@ estimate_parasitics -placement
 set gap [latency_gap]
 puts [format "ctrl_clk root delayed by %d buffers of %.3f ns, clk ahead by %.3f ns" $stages $step $gap]
 
-# sram clocks
-# each pair of clock pins gets a buffer of its own on the nearest ungated clk net that is
-# early enough, and buffers ahead of it then bring the pins to clock_sram_lead before the
-# registers
-proc ungated_nets {net} {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    lappend nets {*}[ungated_nets [[$inst findITerm X] getNet]]
-  }
-  return $nets
-}
-proc pin_arrival {name} {
-  return [get_property [get_pins $name] arrival_max_rise]
-}
-proc pin_centre {inst} {
-  lassign [[$inst findITerm A_CLK] getAvgXY] ok ax ay
-  lassign [[$inst findITerm B_CLK] getAvgXY] ok bx by
-  return [list [expr {($ax + $bx) / 2}] [expr {($ay + $by) / 2}]]
-}
-
-set target [expr {[mean_clock_arrival clk] - $clock_sram_lead}]
-set latest [expr {$target - $clock_sram_buffer_delay}]
-set taps {}
-foreach net [ungated_nets [$block findNet clk]] {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    set arrival [pin_arrival [$driver getName]/[[$iterm getMTerm] getName]]
-    lassign [$iterm getAvgXY] ok x y
-    if {$arrival < $latest} { lappend taps [list $net $x $y] }
-  }
-}
-puts "[llength $taps] ungated clk nets early enough to tap, sram target [format %.3f $target] ns"
-
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set chain_heads {}
+# sram delay chains
+# buffers of the stage measured on ctrl_clk bring the pins to clock_sram_lead before the
+# mean of the balanced registers. a buffer ahead of the tap's buffer_8 is slower than the
+# measured stage, so the chain is laid in two rounds and the second uses each chain's own
+# step.
+set target [expr {[register_mean] - $clock_sram_lead}]
+set first_counts {}
+set first_misses {}
 set index 0
-foreach inst $srams {
-  lassign [pin_centre $inst] cx cy
-  set tap ""
-  set nearest 1e12
-  foreach candidate $taps {
-    lassign $candidate net x y
-    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-    if {$distance < $nearest} {
-      set tap $net
-      set nearest $distance
-    }
-  }
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-  $buffer setLocation $cx $cy
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $tap
-  set net [odb::dbNet_create $block sram_clock_$index]
-  [$buffer findITerm X] connect $net
-  foreach pin {A_CLK B_CLK} { [$inst findITerm $pin] connect $net }
-  dict set chain_heads $inst $buffer
+foreach inst $srams buffer $sram_buffers {
+  set miss [expr {$target - [pin_arrival [$inst getName]/A_CLK]}]
+  set count [expr {max(0, int(floor($miss / $step)) - 1)}]
+  delay_chain $buffer A $count sg13g2_buf_4 sram_clock_delay_$index
+  lappend first_counts $count
+  lappend first_misses $miss
   incr index
 }
-detailed_placement
 estimate_parasitics -placement
-
-# delay chains, of the stage measured on ctrl_clk. insert_buffer appends a number to the
-# names that it is given, so each new buffer is found as the driver of the head's input.
-proc input_driver {inst} {
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  utl::error FLW 701 "no driver on the clock input of [$inst getName]"
-}
 set index 0
-foreach inst $srams {
+foreach inst $srams buffer $sram_buffers first_count $first_counts first_miss $first_misses {
   set miss [expr {$target - [pin_arrival [$inst getName]/A_CLK]}]
-  set count [expr {max(0, round($miss / $step))}]
-  lassign [pin_centre $inst] cx cy
-  set head [dict get $chain_heads $inst]
-  for {set stage 0} {$stage < $count} {incr stage} {
-    insert_buffer -load_pins [get_pins [$head getName]/A] -buffer_cell sg13g2_buf_4 \
-      -location [list [microns $cx] [microns $cy]] \
-      -buffer_name sram_clock_delay_${index}_${stage}_ -net_name sram_clock_delayed_${index}_${stage}_
-    set head [input_driver $head]
-  }
-  puts "[$inst getName]: [format %.3f $miss] ns early, $count delay buffers"
+  set chain_step [expr {$first_count > 0 ? ($first_miss - $miss) / $first_count : $step}]
+  set count [expr {max(0, round($miss / $chain_step))}]
+  delay_chain $buffer A $count sg13g2_buf_4 sram_clock_trim_$index
+  puts [format "%s: %.3f ns early, %d delay buffers of %.3f ns" [$inst getName] $first_miss [expr {$first_count + $count}] $chain_step]
   incr index
 }
 detailed_placement
 estimate_parasitics -placement
 
 # report
-set register_mean [mean_clock_arrival clk]
+set register_mean [register_mean]
 set report [open $build/clock_tree.rpt w]
-puts $report [format "clk mean register latency %.3f ns" $register_mean]
+find_gate_groups
+set arrivals {}
+dict for {gate pins} $gate_registers {
+  foreach pin $pins { lappend arrivals [pin_arrival $pin] }
+}
+puts $report [format "clk mean register latency %.3f ns, %d register clock pins from %.3f to %.3f ns, skew %.3f ns" \
+  $register_mean [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+  [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+puts $report "$chains gated groups delayed by [llength [get_cells clock_balance_*]] buffers"
 puts $report [format "ctrl_clk mean register latency %.3f ns, %d delay buffers" [mean_clock_arrival ctrl_clk] $stages]
 foreach inst $srams {
   set arrival [pin_arrival [$inst getName]/A_CLK]

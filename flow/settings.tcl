@@ -34,17 +34,24 @@ set scan_excluded {u_core_reset.u_sync.* u_ctrl_reset.u_sync.*}
 # clock tree
 set clock_leaf_size 8
 set clock_leaf_diameter 40
-set clock_buffer_distance 100
+set clock_buffer_distance 250
 # a leaf net wider than this gets a buffer for each part, to hold the clock-pin slew
 set clock_leaf_span 200
 # sram clock pins lead the registers, and their buffer is allowed for when a tap is picked
 set clock_sram_lead 0.5
 set clock_sram_buffer_delay 0.15
+# gated groups are balanced by chains of this buffer ahead of their gates
+set clock_balance_cell sg13g2_buf_1
+
+# ties
+set tie_share_span 30
+set tie_share_fanout 8
 
 # timing repair
-# the margins cover the gap between the global-route estimate and extraction
+# the margins cover the gap between the placement estimate and extraction. for hold it is
+# the 99th percentile of that gap at the fast corner, and the eco stage repairs the rest.
 set repair_setup_margin 0.2
-set repair_hold_margin 0.15
+set repair_hold_margin 0.10
 
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
