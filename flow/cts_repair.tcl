@@ -11,9 +11,42 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 
 # synthesis leaves one tie cell per module, the widest on 1,680 flop resets, so each
-# load gets a tie cell of its own beside it
+# load first gets a tie cell beside it
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+
+# shared tie cells
+# ties of one kind that fall in one square of tie_share_span then share a cell, up to
+# tie_share_fanout loads, which takes 6,200 ties on flop resets and sram test pins down
+# to about a sixth
+set block [ord::get_db_block]
+set span [dbu $tie_share_span]
+set shared 0
+foreach {master pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set squares {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    lassign [$inst getLocation] x y
+    dict lappend squares "[expr {$x / $span}] [expr {$y / $span}]" $inst
+  }
+  dict for {square ties} $squares {
+    for {set first 0} {$first < [llength $ties]} {incr first $tie_share_fanout} {
+      set kept_net [[[lindex $ties $first] findITerm $pin] getNet]
+      foreach tie [lrange $ties [expr {$first + 1}] [expr {$first + $tie_share_fanout - 1}]] {
+        set net [[$tie findITerm $pin] getNet]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          $iterm disconnect
+          $iterm connect $kept_net
+        }
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr shared
+      }
+    }
+  }
+}
+puts "$shared tie cells removed by sharing"
 
 estimate_parasitics -placement
 report_worst_slack -max
