@@ -85,6 +85,46 @@ foreach clock [all_clocks] {
       [expr {$mean - [lindex $sorted end]}] [expr {$mean - [lindex $sorted 0]}]]
   }
   judge [expr {[lindex $sorted 0] > 0}] "$name: insertion delay measured through a propagated tree"
+
+  # targets of the tree, read at the slow corner: skew of clk within 5% of its period, and
+  # the sram clock pins 0.4 to 0.6 ns ahead of the register mean
+  if {$corner eq "slow" && $name eq "clk"} {
+    set skew [expr {[lindex [lsort -real $latencies] end] - [lindex [lsort -real $latencies] 0]}]
+    set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+    judge [expr {$skew <= $limit}] [format "clk: skew %.3f ns within %.3f ns" $skew $limit]
+    set sorted [lsort -real $macro_latencies]
+    set lead_min [expr {$mean - [lindex $sorted end]}]
+    set lead_max [expr {$mean - [lindex $sorted 0]}]
+    judge [expr {$lead_min >= 0.4 && $lead_max <= 0.6}] \
+      [format "clk: sram clock pins %.3f to %.3f ns ahead, within 0.4 to 0.6 ns" $lead_min $lead_max]
+  }
 }
+
+# fanout of the trees, every net from a clock port through buffers, inverters and gates
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets {*}[tree_nets [$output getNet]] }
+    }
+  }
+  return $nets
+}
+set widest 0
+set tree_net_count 0
+foreach port {clk ctrl_clk} {
+  foreach net [tree_nets [[$block findBTerm $port] getNet]] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { incr loads }
+    }
+    set widest [expr {max($widest, $loads)}]
+    incr tree_net_count
+  }
+}
+judge [expr {$tree_net_count > 0 && $widest <= 8}] "clock trees: $tree_net_count nets, fanout at most $widest (limit 8)"
 
 if {$failures} { utl::error FLW 901 "$failures checks of the final database failed" }
