@@ -19,6 +19,7 @@ proc cell_class {inst} {
   if {[[$inst getMaster] isSequential]} { return flop }
   switch -glob -- $name {
     clock_leaf_buffer_* { return clock_leaf_cut }
+    clock_balance_* - clock_leaf_balance_* { return clock_balance }
     clock_split_buffer_* - sram_clock_* - ctrl_clk_delay_* - clkload* { return clock_tree }
     hold* { return hold_delay }
     input* - output* { return port_buffer }
@@ -32,4 +33,4 @@ proc cell_class {inst} {
   return logic
 }
 
-set cell_class_order {logic flop clock_gate tie clock_tree clock_leaf_cut hold_delay repair_buffer port_buffer antenna_diode sram fill}
+set cell_class_order {logic flop clock_gate tie clock_tree clock_leaf_cut clock_balance hold_delay repair_buffer port_buffer antenna_diode sram fill}

@@ -117,7 +117,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # group, unit and class of every cell. fill and decap cells join no group and may only leak.
 set class_groups {
-  clock_tree clock clock_leaf_cut clock clock_gate clock
+  clock_tree clock clock_leaf_cut clock clock_balance clock clock_gate clock
   flop registers
   logic logic tie logic hold_delay logic repair_buffer logic port_buffer logic antenna_diode logic
   fill fill sram sram
