@@ -37,7 +37,7 @@ COMMON := flow/common.tcl flow/kit.tcl flow/settings.tcl
 .PHONY: all synth floorplan macros pins scan pdn global-place repair detail-place report \
   chains cts cts-repair global-route antennas detail-route fill eco route final gds views \
   scan-description handoff check-lef-antenna check-scan-description \
-  check-final check-tm2 check-final-faults power-sources signoff \
+  check-final check-tm2 check-final-faults power-sources signoff census \
   synth-lanes check-floorplan check-faults picture route-picture bench function bench-other-lanes early ci clean FORCE
 .DEFAULT_GOAL := all
 FORCE:
@@ -208,6 +208,16 @@ check-final-faults: $(VIEWS)/$(DESIGN).lef
 	if $(PYTHON_EXE) flow/check_tm2.py $(BUILD)/faults/tm2_pair.gds > $(BUILD)/faults/tm2_pair.log 2>&1; \
 	then echo "tm2_pair: not caught"; exit 1; else echo "tm2_pair: caught"; grep '^fail' $(BUILD)/faults/tm2_pair.log; fi
 
+# cells and cell area of each class at the checkpoints of the physical stages
+CENSUS_STAGES := 2_floorplan 9_placed 11_cts 12_cts_repair 14_antennas final
+census: $(BUILD)/final.odb
+	rm -f $(BUILD)/census.rpt
+	for stage in $(CENSUS_STAGES); do \
+	  CENSUS_REPORT=$(BUILD)/census.rpt CENSUS_STAGE=$$stage $(OPENROAD) flow/cell_census.tcl > $(LOGS)/census_$$stage.log 2>&1 \
+	    || { tail -5 $(LOGS)/census_$$stage.log; exit 1; }; \
+	done
+	cat $(BUILD)/census.rpt
+
 # ir-drop feed points for sign-off, from the power grid, committed with this generator
 power-sources: $(BUILD)/6_pdn.odb
 	SOURCES_ODB=$(BUILD)/6_pdn.odb SOURCES_TOML=signoff/$(DESIGN).sources.toml $(OPENROAD) flow/power_sources.tcl
@@ -271,19 +281,33 @@ early: $(BUILD)/9_placed.odb
 	$(SIGNOFF) --early $(BUILD)/9_placed.odb --out $(SIGNOFF_OUT)/early
 
 # the whole sign-off from a clean checkout: the design rebuilt to gds and its views, the
-# sign-off command, and the project's own checks of the final design. every part runs even
-# when another fails, and the target fails if any did.
+# sign-off command, and the project's own checks of the final design, which run beside it.
+# every part runs even when another fails, and the target fails if any did. the release
+# bars are on by default, so nothing may stand open. the power runs come first, because a
+# planted fault of the sign-off run reads their activity.
 SIGNOFF_JOBS ?= 6
-OWN_CHECKS := check-final check-tm2 check-final-faults check-lef-antenna check-scan-description scan-shift reset-x check-netlist-faults power check-power-fault
+SIGNOFF_FLAGS ?= --release --record
+OWN_CHECKS := check-floorplan check-faults check-final check-tm2 check-final-faults check-lef-antenna \
+  check-scan-description scan-shift reset-x check-netlist-faults power check-power-fault handoff census
 signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "make signoff: started $$(date -u '+%Y-%m-%d %H:%M:%S') at commit $$(git rev-parse --short HEAD 2>/dev/null)" \
+	  | tee $(SIGNOFF_OUT)/make_signoff.log
 	$(MAKE) gds views
+	$(MAKE) power > $(SIGNOFF_OUT)/power_first.log 2>&1 || true
 	failed=""; \
-	mkdir -p $(SIGNOFF_OUT); \
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log || true; \
+	( for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check > $(SIGNOFF_OUT)/own_$$check.log 2>&1 && echo "own check $$check: passed" || echo "own check $$check: FAILED"; \
+	  done ) > $(SIGNOFF_OUT)/own_checks.log & \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log || true; \
+	wait; \
+	cat $(SIGNOFF_OUT)/own_checks.log; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: the sign-off command and the own checks passed"
+	for check in $$(sed -n 's/^own check \(.*\): FAILED$$/\1/p' $(SIGNOFF_OUT)/own_checks.log); do failed="$$failed $$check"; done; \
+	test $$(grep -c '^own check ' $(SIGNOFF_OUT)/own_checks.log) -eq $(words $(OWN_CHECKS)) || failed="$$failed own-checks-incomplete"; \
+	echo "make signoff: ended $$(date -u '+%Y-%m-%d %H:%M:%S')" | tee -a $(SIGNOFF_OUT)/make_signoff.log; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" | tee -a $(SIGNOFF_OUT)/make_signoff.log; exit 1; fi; \
+	echo "make signoff: the sign-off command and the own checks passed" | tee -a $(SIGNOFF_OUT)/make_signoff.log
 
 # continuous integration
 ci: model-check function all check-floorplan check-faults early bench-other-lanes
