@@ -37,7 +37,7 @@ COMMON := flow/common.tcl flow/kit.tcl flow/settings.tcl
 .PHONY: all synth floorplan macros pins scan pdn global-place repair detail-place report \
   chains cts cts-repair global-route antennas detail-route fill eco route final gds views \
   scan-description handoff check-lef-antenna check-scan-description \
-  check-final check-tm2 check-final-faults power-sources signoff census \
+  check-final check-tm2 check-final-faults power-sources signoff census paths \
   synth-lanes check-floorplan check-faults picture route-picture bench function bench-other-lanes early ci clean FORCE
 .DEFAULT_GOAL := all
 FORCE:
@@ -88,7 +88,7 @@ $(eval $(call stage,global-place,7_global_place,global_place,,$(BUILD)/6_pdn.odb
 $(eval $(call stage,repair,8_repair,repair,$(FUNC_SDC),$(BUILD)/7_global_place.odb))
 $(eval $(call stage,detail-place,9_placed,detail_place,,$(BUILD)/8_repair.odb))
 $(eval $(call stage,chains,10_chains,scan_chains,,$(BUILD)/9_placed.odb))
-$(eval $(call stage,cts,11_cts,clock_tree,$(FUNC_SDC),$(BUILD)/10_chains.odb))
+$(eval $(call stage,cts,11_cts,clock_tree,$(FUNC_SDC) flow/clock_balance.tcl,$(BUILD)/10_chains.odb))
 $(eval $(call stage,cts-repair,12_cts_repair,cts_repair,$(FUNC_SDC),$(BUILD)/11_cts.odb))
 $(eval $(call stage,global-route,13_global_route,global_route,$(FUNC_SDC),$(BUILD)/12_cts_repair.odb))
 $(eval $(call stage,antennas,14_antennas,antennas,$(FUNC_SDC),$(BUILD)/13_global_route.odb))
@@ -185,14 +185,14 @@ check-scan-description: $(VIEWS)/$(DESIGN).scan.csv
 
 # the project's own checks of the final design: utilization, clock insertion and skew at
 # each corner, and topmetal2 spacing in the gds
-CHECK_CORNERS := slow fast
+CHECK_CORNERS := slow typ fast
 check-final: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(BUILD)/checks
 	for corner in $(CHECK_CORNERS); do \
 	  VIEW_CORNER=$$corner CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/views/limpet_wdm_$$corner.spef \
 	    $(OPENROAD) flow/check_final.tcl > $(BUILD)/checks/final_$$corner.log 2>&1 \
 	    || { grep -E '^(fail|pass|core|util|clk|ctrl)|ERROR' $(BUILD)/checks/final_$$corner.log; exit 1; }; \
-	  grep -E '^(fail|pass|core|util|clk|ctrl)' $(BUILD)/checks/final_$$corner.log; \
+	  grep -E '^(fail|pass|meet|miss|core|util|clk|ctrl)' $(BUILD)/checks/final_$$corner.log; \
 	done
 check-tm2: $(BUILD)/final.gds
 	$(PYTHON_EXE) flow/check_tm2.py $(BUILD)/final.gds
@@ -207,6 +207,15 @@ check-final-faults: $(VIEWS)/$(DESIGN).lef
 	$(PYTHON_EXE) tests/faults/tm2_pair.py $(BUILD)/final.gds $(BUILD)/faults/tm2_pair.gds
 	if $(PYTHON_EXE) flow/check_tm2.py $(BUILD)/faults/tm2_pair.gds > $(BUILD)/faults/tm2_pair.log 2>&1; \
 	then echo "tm2_pair: not caught"; exit 1; else echo "tm2_pair: caught"; grep '^fail' $(BUILD)/faults/tm2_pair.log; fi
+
+# worst paths at each corner and mode for the run records, from the views' parasitics
+PATH_CASES := func:slow func:fast shift:slow shift:fast
+paths: $(VIEWS)/$(DESIGN).lef
+	for case in $(PATH_CASES); do \
+	  PATHS_MODE=$${case%%:*} VIEW_CORNER=$${case##*:} $(OPENROAD) flow/report_paths.tcl > $(LOGS)/paths_$${case/:/_}.log 2>&1 \
+	    || { tail -5 $(LOGS)/paths_$${case/:/_}.log; exit 1; }; \
+	done
+	grep -A0 -E '^(== |Startpoint|Endpoint| +-?[0-9.]+ +slack)' $(BUILD)/paths_*.rpt
 
 # cells and cell area of each class at the checkpoints of the physical stages
 CENSUS_STAGES := 2_floorplan 9_placed 11_cts 12_cts_repair 14_antennas final

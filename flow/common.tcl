@@ -59,11 +59,12 @@ proc setup_timing {} {
   read_constraints $::env(FUNC_SDC)
 }
 
-# metal1 carries the rails and cell pins, signals route above it up to metal5
+# metal1 carries the rails and cell pins, signals route above it up to metal5. clock nets
+# are held to metal4 and metal5, whose wires the tree's estimate assumes.
 proc open_stage {name} {
   read_db $::build/$name.odb
   setup_timing
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 }
 
 proc save_stage {name} {
@@ -84,6 +85,28 @@ proc check_supply_pins {} {
     }
   }
   if {$open} { utl::error FLW 102 "$open supply pins are not on a supply net" }
+}
+
+# detailed routing with antenna rounds
+# the router's wires can still break an antenna rule that the global routes did not, so
+# those nets get diodes and are routed again. a long metal3 run to several bank ends kept
+# breaking it after two rounds with one diode a pin, so later rounds may add more.
+proc route_with_antennas {drc_report antenna_report} {
+  set arguments [list -output_drc $drc_report -verbose 1]
+  detailed_route {*}$arguments
+  set rounds 0
+  while {[check_antennas] && $rounds < $::antenna_route_rounds} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin $::antenna_ratio_margin
+    detailed_route {*}$arguments
+    incr rounds
+  }
+  puts "antenna rounds after routing $rounds"
+  check_antennas -report_file $antenna_report
+
+  set channel [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $markers
 }
 
 proc microns {dbu} { return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}] }

@@ -46,18 +46,7 @@ foreach net [dict values $nets] {
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
 global_route -end_incremental
 
-set route_arguments [list -output_drc $build/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
-set rounds 0
-while {[check_antennas] && $rounds < $antenna_route_rounds} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin $antenna_ratio_margin
-  detailed_route {*}$route_arguments
-  incr rounds
-}
-check_antennas -report_file $build/eco_antennas.rpt
-set channel [open $build/eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
+set markers [route_with_antennas $build/eco_drc.rpt $build/eco_antennas.rpt]
 puts "router markers after the eco $markers"
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -8,6 +8,9 @@ set sram_lef $kit/sg13g2_sram/lef/$sram.lef
 set slow_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib]
+set typ_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib]
 set fast_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib]

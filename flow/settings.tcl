@@ -37,6 +37,7 @@ set clock_leaf_diameter 40
 set clock_buffer_distance 250
 # a leaf net wider than this gets a buffer for each part, to hold the clock-pin slew
 set clock_leaf_span 200
+set clock_wire_length 400
 # sram clock pins lead the registers, and their buffer is allowed for when a tap is picked
 set clock_sram_lead 0.5
 set clock_sram_buffer_delay 0.15

@@ -2,9 +2,6 @@ source [file join [file dirname [info script]] kit.tcl]
 
 # one corner a session, because with several loaded a timing model mixes their delays
 set corner $::env(VIEW_CORNER)
-set typ_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib]
 set build $::env(BUILD_DIR)
 set views $build/views
 set_thread_count $::env(THREADS)
