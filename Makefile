@@ -272,8 +272,9 @@ SIGNOFF := signoff run signoff/$(DESIGN).toml -D build=$(BUILD)
 SIGNOFF_OUT := build/signoff
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+# the goals are left to the whole run, because the die-area goal reads the routed database
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage,goals --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # the bench at the other lane count, on a copy of the project with lw_pkg edited
 OTHER_BENCH := build/lanes$(OTHER_LANES)_bench
