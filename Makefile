@@ -37,7 +37,7 @@ COMMON := flow/common.tcl flow/kit.tcl flow/settings.tcl
 .PHONY: all synth floorplan macros pins scan pdn global-place repair detail-place report \
   chains cts cts-repair global-route antennas detail-route fill eco route final gds views \
   scan-description handoff check-lef-antenna check-scan-description \
-  check-final check-tm2 check-final-faults power-sources signoff census paths \
+  check-final check-tm2 check-final-faults power-sources signoff signoff-record census paths \
   synth-lanes check-floorplan check-faults picture route-picture bench function bench-other-lanes early ci clean FORCE
 .DEFAULT_GOAL := all
 FORCE:
@@ -296,7 +296,7 @@ early: $(BUILD)/9_placed.odb
 # bars are on by default, so nothing may stand open. the power runs come first, because a
 # planted fault of the sign-off run reads their activity.
 SIGNOFF_JOBS ?= 6
-SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_FLAGS ?= --release
 OWN_CHECKS := check-floorplan check-faults check-final check-tm2 check-final-faults check-lef-antenna \
   check-scan-description scan-shift reset-x check-netlist-faults power check-power-fault handoff census
 signoff:
@@ -318,6 +318,12 @@ signoff:
 	echo "make signoff: ended $$(date -u '+%Y-%m-%d %H:%M:%S')" | tee -a $(SIGNOFF_OUT)/make_signoff.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" | tee -a $(SIGNOFF_OUT)/make_signoff.log; exit 1; fi; \
 	echo "make signoff: the sign-off command and the own checks passed" | tee -a $(SIGNOFF_OUT)/make_signoff.log
+
+# the sign-off's record of its main figures (runs/signoff.csv), written and committed after a
+# change that moves them. a release run compares against it, so it is written in a run of its own.
+RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions,goals
+signoff-record:
+	$(SIGNOFF) --only $(RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/record
 
 # continuous integration
 ci: model-check function all check-floorplan check-faults early bench-other-lanes

@@ -4,18 +4,18 @@ limpet_wdm,bench_lanes,2
 limpet_wdm,bench_latency_cycles,55
 limpet_wdm,bench_load_end_ns,221628
 limpet_wdm,bench_load_start_ns,13264
-limpet_wdm,cell_area_um2,1.05424e+06
+limpet_wdm,cell_area_um2,972032
 limpet_wdm,core_area_um2,3.46778e+06
 limpet_wdm,die_area_um2,3.5721e+06
 limpet_wdm,excepted_endpoints,7318
 limpet_wdm,exceptions,12
 limpet_wdm,finger_lane_cycles,64
-limpet_wdm,hold_slack_ns,0.023939
+limpet_wdm,hold_slack_ns,0.038654
 limpet_wdm,latency_slack_cycles,5
 limpet_wdm,max_delays_ns,50.431
 limpet_wdm,period_ns,8.477
-limpet_wdm,power_mw,25.0522
-limpet_wdm,setup_slack_ns,0.212193
+limpet_wdm,power_mw,25.7677
+limpet_wdm,setup_slack_ns,0.180718
 limpet_wdm,synth_cells,40834
 limpet_wdm,timed_endpoints,39964
-limpet_wdm,wire_length_um,3.34484e+06
+limpet_wdm,wire_length_um,3.28283e+06
