@@ -75,7 +75,8 @@ each fault is covered, not the results of those runs.
      - Two levels of gating with a root gate per unit near the clock entry. Only the
        synchronizers, the ingress front and the gate enables run free.
      - ``make power`` on the first routed netlist with bus ports (route-04): idle 10.8% and
-       partial 33.3% of full load, 99.0% of 7,767 flops gated, so the gating structure stands
+       partial 33.3% of full load, 99.0% of 7,767 flops gated, so the gating structure stands.
+       On the release database (route-05) idle is 12.6% and partial 34.6%.
    * - R9
      - high
      - Utilization was taken as cell area over the core beside the macros, but the floorplan and

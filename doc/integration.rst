@@ -3,9 +3,10 @@ Limpet-WDM Integration Notes
 =============================
 
 ``limpet_wdm`` is handed to chip integration as a hard block with its views for the slow, typical
-and fast corners. The figures below are from run route-04, the database that passed the whole
-sign-off. The behaviour at the ports is given in the Limpet-WDM Interface, and the clocks, resets
-and floorplan in the Limpet-WDM Specification.
+and fast corners. The chip carries three instances, one per carrier, and each is the same layout.
+The figures below are from run route-05 (commit 5b017de), the release database, unless another run
+is named. The behaviour at the ports is given in the Limpet-WDM Interface, and the clocks, resets and
+floorplan in the Limpet-WDM Specification.
 
 Hand-off views
 ==============
@@ -40,9 +41,9 @@ exactly these files.
 The parasitics are extracted with the kit's OpenRCX pattern rules, as sign-off extracts them.
 The slow and fast corners take the maximum and minimum capacitance by scaling that extraction in
 the SPEF unit line, so a reader of the files must apply ``*C_UNIT``. Resistance is nominal at every
-corner. For run route-04 the three files equal sign-off's, apart from the date line.
+corner. For run route-05 the three files equal sign-off's, apart from the date line.
 
-.. list-table:: Signal wire capacitance (route-04)
+.. list-table:: Signal wire capacitance (route-05)
    :header-rows: 1
 
    * - corner
@@ -50,13 +51,13 @@ corner. For run route-04 the three files equal sign-off's, apart from the date l
      - wire capacitance (pF)
    * - slow
      - 1.12 PF
-     - 606.784
+     - 591.496
    * - typical
      - 1 PF
-     - 541.772
+     - 528.122
    * - fast
      - 0.88 PF
-     - 476.759
+     - 464.747
 
 Each timing model is written from its own corner's SPEF and the functional constraints, in a
 session that has only that corner loaded, so the fast model never carries slow delays. The models
@@ -98,7 +99,7 @@ final database and the kit's cell abstract and stated on the layer that the pin 
 input states ``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``, the gate area of the cell inputs on
 its net inside the block. For most inputs that is the port buffer or the hold delay cell beside
 the pin, as for ``dsp_valid`` with 0.1092 um\ :sup:`2` of ``sg13g2_dlygate4sd3_1``, and for
-``clk`` the two ``sg13g2_buf_16`` at the root of its tree with 2.9016 um\ :sup:`2`. The 27 unread
+``clk`` the buffers at the root of its tree with 2.1762 um\ :sup:`2`. The 27 unread
 AXI inputs reach no cell and state 0. An output states ``ANTENNADIFFAREA``, the diffusion of its
 driver, as for ``sm_valid`` with 0.7086 um\ :sup:`2` of ``sg13g2_buf_1``, together with any diode on
 the net. ``test_mode`` also states the 32.2464 um\ :sup:`2` of its 16 diodes inside the block. The
@@ -112,46 +113,148 @@ Supplies
 VDD and VSS are the block pins on TopMetal1 straps that run north-south over the whole core, 4 um
 wide and 75.6 um apart for each net. The chip's TopMetal2 straps are expected to run east-west over
 the block and to join the TopMetal1 straps where they cross. The block draws nothing on TopMetal2.
-Static IR drop inside the block, fed at crossings every 150 um, is 0.053% on VSS and 0.040% on VDD
-at full load. That share of the 3% limit is the block's own, and the chip's drop adds to it.
+Static IR drop inside the block, fed at crossings every 150 um, is 0.037% on VSS and 0.038% on VDD
+at full load (sign-off, route-05). That share of the 3% limit is the block's own, and the chip's drop adds to it.
 
 Clocks
 ======
 
-``clk`` and ``ctrl_clk`` must come from one source with their rising edges aligned, ``ctrl_clk`` at
-half the rate. Both trees are balanced to each other at the slow corner.
+``clk`` (117.96 MHz) and ``ctrl_clk`` (58.98 MHz) must come from one source with their rising
+edges aligned, ``ctrl_clk`` at half the rate. Paths between the two domains are timed as
+synchronous paths, so the chip must deliver both clocks to the block's pins with their edges
+aligned within the skew that its own clock plan allows for. Both trees are balanced to each other
+at the slow corner, and the SRAM clock pins are placed about 0.5 ns ahead of the ``clk`` registers.
+Within the block the ``clk`` registers spread over 0.547 ns at the slow corner, 0.349 ns typical
+and 0.215 ns fast.
 
-.. list-table:: Mean insertion delay at the registers (sign-off, route-04)
+.. list-table:: Insertion delay at the registers (``make check-final``, route-05)
    :header-rows: 1
 
    * - clock
-     - slow (ns)
-     - typical (ns)
-     - fast (ns)
+     - corner
+     - minimum (ns)
+     - mean (ns)
+     - maximum (ns)
    * - ``clk``
-     - 3.138
-     - 1.974
-     - 1.314
+     - slow
+     - 3.461
+     - 3.678
+     - 4.007
+   * - ``clk``
+     - typical
+     - 2.181
+     - 2.333
+     - 2.529
+   * - ``clk``
+     - fast
+     - 1.472
+     - 1.571
+     - 1.687
    * - ``ctrl_clk``
-     - 2.914
-     - 1.832
-     - 1.242
+     - slow
+     - 3.442
+     - 3.493
+     - 3.551
+   * - ``ctrl_clk``
+     - typical
+     - 2.167
+     - 2.200
+     - 2.236
+   * - ``ctrl_clk``
+     - fast
+     - 1.471
+     - 1.498
+     - 1.542
 
-The port budgets count from these mean arrivals, so the chip's clock tree must allow for them at
-the block's clock pins. The timing models carry them in every arc.
+The insertion delays count from the clock pin, with the 5% late derate of the constraints. The port
+budgets count from the mean arrival midway between early and late, which sign-off reads as
+3.450 ns at slow, 2.182 ns typical and 1.465 ns fast for ``clk``, and 3.294, 2.072 and 1.409 ns
+for ``ctrl_clk``. The chip's clock tree must allow for that latency at the block's clock pins. The
+SRAM clock pins are 0.48 to 0.68 ns ahead of the ``clk`` register mean at the slow corner.
 
-Test and reset
-==============
+Interfaces
+==========
+
+Every budget below is the time that the chip's logic may take outside the block, counted from the
+mean clock arrival at the block's registers. The rest of the period belongs to the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input delay (ns)
+     - output delay (ns)
+   * - despreader
+     - ``dsp_*``
+     - ``clk``
+     - 3.4
+     - 3.4
+   * - deinterleaver
+     - ``sm_*``
+     - ``clk``
+     - 3.8
+     - 3.8
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - ``ctrl_clk``
+     - 9.3
+     - 9.3
+   * - scan chains 0 to 14, ``scan_en``, ``test_mode``
+     - ``scan_in[14:0]``, ``scan_out[14:0]``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 20% of the period
+     - 20% of the period
+   * - scan chain 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``ctrl_clk``
+     - 20% of the period
+     - 20% of the period
+
+``rst_n`` and ``ctrl_rst_n`` are asynchronous. Each reaches only the first flop of its own
+synchronizer, and the wire from the pin is bounded by one period of its clock.
+
+The hand-off SDCs read their port budgets against the mean clock arrival through the sign-off
+tool's helper (``/opt/signoff/sdc.tcl``), which they source. A chip flow without that tool takes the
+block's port timing from the Liberty models.
+
+Resets
+======
+
+Both resets are active low. They can be asserted and released in either order, and both clocks
+must run while either is asserted. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - 8 ``clk`` cycles (67.8 ns)
+     - every core register, the datapath, the record buffer and the core side of the register
+       handshake
+   * - ``ctrl_rst_n``
+     - 4 ``ctrl_clk`` cycles (67.8 ns)
+     - the AXI slave and the control side of the register handshake
+
+What a reset of one domain alone does is given in the Limpet-WDM Specification, section Resets.
+
+Test
+====
 
 In functional use, ``scan_en`` and ``test_mode`` must be held at 0. Scan shift runs at 20 MHz on
-both clocks with both inputs at 1. The reset inputs are asynchronous and must be held for the
-minimum lengths that the Limpet-WDM Specification gives in section Resets.
+both clocks with both inputs at 1. In ``test_mode`` the reset pins drive the resets directly. The
+SRAMs' built-in self-test inputs are tied off inside the block (enables, clocks, addresses and data
+at 0) and are not used, and their ``A_DLY`` and ``B_DLY`` inputs are tied to 1 as the SRAM's
+datasheet asks.
 
 Scan chains
 ===========
 
 The sixteen chains go from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk`` flops
-(508 or 509 each) and chain 15 the 134 ``ctrl_clk`` flops, 7,763 flops in all (route-04). The four
+(508 or 509 each) and chain 15 the 134 ``ctrl_clk`` flops, 7,763 flops in all (route-05). The four
 flops of the reset synchronizers are on no chain. Scan data enters each flop on ``SCD`` and leaves
 on ``Q``, and buffers and hold delay cells stand between some of them.
 
@@ -182,9 +285,10 @@ Power
 =====
 
 At the typical corner (1.20 V, 25 C), with the typical parasitics and over one Walsh symbol of
-the testbench's runs on the final netlist, the standard cells draw 25.03 mW at full load, 2.71 mW
-at idle and 8.35 mW with 128 finger slots active. The SRAMs draw 0.41 mW at full load. The split
-below is from run route-04 (``make power``), in mW.
+the testbench's runs on the final netlist, the standard cells draw 25.76 mW at full load, 3.24 mW
+at idle (12.6%, limit 15%) and 8.93 mW with 128 finger slots active (34.6%, limit 40%). 99.0% of
+the 7,767 flops are behind clock gates (limit 90%). The SRAMs draw 0.41 mW at full load. The split
+below is from run route-05 (``make power``), in mW.
 
 .. list-table::
    :header-rows: 1
@@ -194,36 +298,52 @@ below is from run route-04 (``make power``), in mW.
      - idle
      - 128 finger slots
    * - clock tree (buffers, inverters and clock gates)
-     - 9.9658
-     - 2.3916
-     - 4.2868
+     - 10.9424
+     - 2.9212
+     - 4.9282
    * - registers
-     - 8.8180
-     - 0.3043
-     - 2.4878
+     - 8.8293
+     - 0.3044
+     - 2.4908
    * - combinational logic
-     - 6.2340
+     - 5.9744
      - 0.0000
-     - 1.5569
+     - 1.4921
    * - leakage of the standard cells
-     - 0.0159
-     - 0.0158
-     - 0.0160
+     - 0.0144
+     - 0.0142
+     - 0.0144
    * - standard cells
-     - 25.0338
-     - 2.7117
-     - 8.3475
+     - 25.7605
+     - 3.2399
+     - 8.9255
    * - SRAMs
      - 0.4146
      - 0.0026
      - 0.0518
 
-At idle, 2.36 mW of the clock tree is drawn by the 142 clock buffers ahead of the clock gates.
-The registers that still draw power are the 78 flops outside the gates (``u_regs``,
-``u_axi_slave``, ``u_ingress`` and the reset synchronizers).
+At idle, 2.89 mW of the clock tree is drawn by the cells ahead of the clock gates: the trunk, the
+tree builder's delay buffers and the chains that balance the gated groups. The registers that
+still draw power are the 78 flops outside the gates (``u_regs``, ``u_axi_slave``, ``u_ingress``
+and the reset synchronizers). The reports of route-05 name their run by the build folder,
+``limpet_wdm``.
 
 ``make power`` writes one report for each load into ``build/limpet_wdm/power``:
 ``power_full.rpt``, ``power_idle.rpt`` and ``power_partial.rpt``. Each names its run, test, window,
 corner and parasitics, and gives the split above, the power of each unit with its SRAMs apart, and
 the two ratios and the share of gated flops against their limits. ``power_full.rpt`` also gives
 power and cell area by cell class. ``power.rpt`` holds the checks of all three loads.
+
+What the chip provides
+======================
+
+- ``clk`` and ``ctrl_clk`` from one source with aligned rising edges, delivered with the latency
+  that the block's insertion delay asks for, and both running through every reset.
+- ``rst_n`` and ``ctrl_rst_n`` held low for at least their minimum lengths.
+- ``scan_en`` and ``test_mode`` held at 0 outside test.
+- Drivers and loads within the budgets above. The block's constraints assume an
+  ``sg13g2_buf_2`` driving each input and 10 fF on each output.
+- TopMetal2 straps for VDD and VSS over the block, east-west every 150 um, joined to the block's
+  TopMetal1 straps where they cross, and the TopMetal2 spacing rule (TM2.bR) among them.
+- Antenna protection of the chip's own long nets into the block's inputs, since the abstract states
+  only the gate area inside the block.

@@ -15,9 +15,10 @@ The block is the level ``limpet_wdm``, signed off flat on IHP SG13G2 at 117.96 M
 ``SLOTS`` = 64 / ``LANES`` is the number of cycles that one finger occupies in the datapath. Ports,
 protocols and registers are specified in the Limpet-WDM Interface.
 
-The cell counts and the floorplan below come from the first synthesis and placement (the runs
-table, place-03 and place-04). The timing margins are derived by hand from the kit's Liberty data
-and remain estimates until the sign-off runs replace them.
+The size of the block is the placed count of the release run, route-05. The lane study and the
+floorplan's derived sizes come from the first synthesis and placement (the runs table, place-03 and
+place-04). The timing margins are derived by hand from the kit's Liberty data, and the sign-off
+figures of route-05 stand beside them in the runs table.
 
 
 Function
@@ -359,9 +360,62 @@ testbench (``test=latency``) reports them.
 Lanes and banks
 ===============
 
-``LANES`` is set to 2 because that lane count comes nearest the planned 32,000 cells. Both lane
-counts were synthesized and placed with the same flow. The synthesized counts leave out the buffers
-that ABC inserts, and the placed counts include the scan flops and the repair buffers.
+The block was planned at about 32,000 cells. ``LANES`` is set to 2, the lowest value, and the
+signed-off design (route-05) holds 52,063 placed cells beside its eight SRAMs. No logic is added or
+removed for the count. The table gives the composition, from ``make census`` on the final database.
+
+.. list-table:: Placed cells of route-05 by class
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um\ :sup:`2`)
+   * - synthesized logic
+     - 29,679
+     - 259,557
+   * - flops, all with scan
+     - 7,767
+     - 493,308
+   * - clock gates
+     - 253
+     - 7,804
+   * - tie cells
+     - 1,588
+     - 11,525
+   * - clock tree buffers and inverters
+     - 2,941
+     - 90,432
+   * - buffers of the leaf span cut
+     - 420
+     - 9,907
+   * - chains that balance the gated groups
+     - 668
+     - 6,693
+   * - hold delay cells
+     - 2,057
+     - 33,590
+   * - setup and electrical repair buffers
+     - 6,250
+     - 56,364
+   * - port buffers
+     - 247
+     - 1,802
+   * - antenna diodes
+     - 193
+     - 1,051
+   * - placed cells
+     - 52,063
+     - 972,032
+
+The excess over the plan has four causes. The user table is 128 entries in flops, 3,253 flops
+and about 9,000 gates of write, select and compare logic (the largest unit). The transform's
+delay-feedback buffers are 1,729 flops with their own write and read pointers. Every flop has a
+reset pin, so a flop without a reset and every tied SRAM test input needs a tie cell. The clock tree,
+its balancing chains and the hold repair add 6,086 cells.
+
+Both lane counts were synthesized and placed with the same flow in the lane study. The synthesized
+counts leave out the buffers that ABC inserts, and the placed counts include the scan flops and the
+repair buffers.
 
 .. list-table:: Cell counts at both lane counts
    :header-rows: 1
@@ -868,21 +922,32 @@ to the cells must stay within 3% of the supply on each supply net.
 Clock tree
 ==========
 
-``clk`` enters at the north centre and runs down the centre gap as a buffered trunk. The root clock
-gates of the units are the first level below the trunk and stand near the entry, so a stopped unit
-stops its whole subtree. Leaf gates and registers follow below them. The SRAM clock pins are taken
-off ahead of the register tree so that they arrive about 0.5 ns before the register mean, with a
-sharp edge because the macro's input hold grows with the clock slew. ``ctrl_clk`` enters on the west
-edge and drives a small tree at the west end, balanced to ``clk``'s insertion delay at the slow
-corner. The two trees differ at the fast corner, where wire delay and cell delay scale differently,
-so the paths between the domains get hold repair there.
+``clk`` enters at the north centre and runs along the centre gap as a trunk buffered every 250 um.
+The root clock gates of the units are the first level below the trunk, so a stopped unit stops its
+whole subtree. Leaf gates and registers follow below them. ``ctrl_clk`` enters on the west edge and
+drives a small tree at the west end, balanced to ``clk``'s insertion delay at the slow corner. The
+two trees differ at the fast corner, where wire delay and cell delay scale differently, so the
+paths between the domains get hold repair there. Clock nets are routed on Metal4 and Metal5.
 
-The tree builder can hang registers that stand hundreds of microns apart on one leaf net, mostly
-where a gate's group is spread over the banks or the user table. The wire of such a leaf alone
-breaks the clock-pin slew limit of 150 ps at the typical corner, so after the tree is built every
-leaf net whose loads span more than 200 um is cut in halves across its longer side until each part
-fits, and each part gets a buffer at its centre. The added buffer level is balanced by the repair
-after the tree.
+The tree builder gives every gate's output a tree of its own, and the groups of registers behind
+the 253 gates would reach their clock pins up to 0.7 ns apart. After the tree is built, each group's
+mean arrival is measured and a chain of ``sg13g2_buf_1`` is placed ahead of every gate whose group
+is early, one gate level after the other. An outer gate gets only what its least early inner group
+needs. A leaf that is then still more than three quarters of a stage early gets a chain ahead of its
+driver. The goal is a skew of at most 5% of the period over the register clock pins at the slow
+corner, which is not a limit of this specification and is reported by ``make check-final``.
+
+Two kinds of clock net are mended before the balancing, because the estimate that it rests on
+misses them. A leaf net whose loads span more than 200 um, mostly where a gate's group is spread
+over the banks or the user table, is cut in halves across its longer side until each part fits,
+and each part gets a buffer at its centre, so that no clock pin's slew passes 150 ps at the
+typical corner. A clock wire longer than 400 um, such as the trees behind the distribution unit's
+root gate that cross the die, gets buffers along it.
+
+The SRAM clock pins are taken off the ungated trunk with a buffer beside the trunk driver, so the
+wire to the macro does not load the trunk. A chain of buffers ahead of it brings the pins about
+0.5 ns before the register mean, with a sharp edge because the macro's input hold grows with the
+clock slew.
 
 
 Timing margins
@@ -947,14 +1012,22 @@ routed database. The cells that exist are locked while new and resized cells are
 wires of every net on a changed cell are routed again, and antennas and fill are repaired after it.
 The stage is part of ``make gds`` and leaves the database unchanged when no repair is needed.
 
+The hold repair after the tree aims 0.10 ns above the uncertainty and the derates. On route-04 the
+fast-corner hold slack of the 7,379 endpoints within 0.35 ns at the placement estimate was compared
+with the slack on the extracted parasitics: extraction read 4 ps less at the median, 46 ps less at
+the 5th percentile and 102 ps less at the 1st. The margin is that 1st percentile, and the ECO
+stage repairs the endpoints that extraction still finds short.
+
 
 Sign-off and checks
 ===================
 
 The block is signed off by the installed ``signoff`` command, configured in signoff/ with the
-specification's locked limits. ``make signoff`` rebuilds the design to GDS and the hand-off views,
-runs the whole sign-off and then the project's own checks below. Every miss stands in the pending
-list with its figure until it is mended.
+specification's locked limits. ``make signoff`` rebuilds the design to GDS, the hand-off views and
+the power runs, then runs the whole sign-off with the release bars and the project's own checks
+below side by side. Every miss stands in the pending list with its figure until it is mended. The
+sign-off run also plants the fault of each own check in a copy of the built design and expects
+the check to fail (``[[fault]]`` in the configuration).
 
 .. list-table:: The project's own checks
    :header-rows: 1
@@ -965,8 +1038,9 @@ list with its figure until it is mended.
    * - floorplan and scan settings of the placed design
      - ``check-floorplan``
      - a bank rotated, a pin moved to another edge (``check-faults``)
-   * - utilization (both readings), clock insertion delay and skew of each clock at the slow
-       and fast corners
+   * - utilization (both readings), clock insertion delay and skew of each clock at each
+       corner, fanout of at most 8 on every clock tree net, and the tree's skew and SRAM lead
+       goals reported at the slow corner
      - ``check-final``
      - the placed database, which has no clock tree (``check-final-faults``)
    * - TopMetal2 spacing (TM2.bR: 5 um beside a line wider than 5 um over a run of 50 um)
@@ -983,6 +1057,15 @@ list with its figure until it is mended.
      - ``power``
      - the full-load activity given as idle, a cell class that the split does not know
        (``check-power-fault``)
+   * - antenna areas stated on every signal pin of the abstract
+     - ``check-lef-antenna``
+     - an abstract with one pin's areas taken out, a cell abstract without a gate area
+   * - scan chain description traced through the final database
+     - ``check-scan-description``
+     - a database with one scan data input left open
+   * - the hand-off folder holds exactly the listed views and reports
+     - ``handoff``
+     - a missing power report
 
 The block is one level, so flat timing across a hierarchy does not apply. The SDC sets no slew
 limit on clock paths, so no clock-path slew script is needed beyond the sign-off's own clock-pin

@@ -135,10 +135,61 @@ Routing columns stay empty until a run reaches global routing.
      - 59,387
      - `route-04`_
 
+   * - tree-3
+     - working tree before a2cbd3c, placed database of route-04
+     - 2
+     - extraction and the ECO stage, outside make
+     - +0.325 (extracted, before the ECO)
+     - 0
+     - -0.112 (extracted, slow, before the ECO)
+     - 0
+     - 0 router markers
+     - 2,175,678 with the SRAMs
+     - not kept
+     - `route-05`_
+   * - tree-4
+     - working tree before a2cbd3c, placed database of route-04
+     - 2
+     - extraction and the ECO stage, outside make
+     - +0.366 (extracted, before the ECO)
+     - 0
+     - -0.169 (extracted, slow, before the ECO)
+     - 0
+     - 0 router markers
+     - 2,171,679 with the SRAMs
+     - not kept
+     - `route-05`_
+   * - tree-5
+     - working tree before a2cbd3c, placed database of route-04
+     - 2
+     - extraction, outside make
+     - +0.078 (global route)
+     - 0
+     - +0.052 (global route, fast)
+     - 0
+     - 0 router markers
+     - 2,176,150 with the SRAMs (global route)
+     - not kept
+     - `route-05`_
+   * - route-05
+     - 4505d87 (RTL), flow of 5b017de
+     - 2
+     - GDS, views and the whole sign-off with the release bars: SIGNOFF PASS
+     - +0.181 (sign-off)
+     - 0
+     - +0.039 (sign-off, fast)
+     - 0
+     - 0 (the kit's deck), 0 router markers, 0 antenna nets
+     - 972,032
+     - 52,063
+     - `route-05`_
+
 The hand-off views written from route-04, and their comparison with sign-off, are recorded in
-`views of route-04`_.
+`views of route-04`_. The release views of route-05 are written by the same scripts and were not
+compared arc by arc again.
 
 .. _route-04: route-04.rst
+.. _route-05: route-05.rst
 .. _views of route-04: views-route04.rst
 .. _place-01 and place-02: place-01-02.rst
 .. _route-01: route-01.rst
