@@ -1,5 +1,7 @@
 DESIGN := limpet_wdm
 BUILD ?= build/$(DESIGN)
+# the run that the build folder holds, named in the power reports
+RUN ?= route-05
 # the physical stages repeat exactly only at one thread count
 THREADS ?= 8
 RTL_DIR ?= rtl
@@ -35,9 +37,9 @@ endef
 COMMON := flow/common.tcl flow/kit.tcl flow/settings.tcl
 
 .PHONY: all synth floorplan macros pins scan pdn global-place repair detail-place report \
-  chains cts cts-repair global-route antennas detail-route fill eco route final gds views \
+  chains cts cts-repair global-route antennas detail-route fill flow-eco route final gds views \
   scan-description handoff check-lef-antenna check-scan-description \
-  check-final check-tm2 check-final-faults power-sources signoff signoff-record census paths \
+  check-final check-tm2 check-final-faults power-sources signoff signoff-record census paths eco \
   synth-lanes check-floorplan check-faults picture route-picture bench function bench-other-lanes early ci clean FORCE
 .DEFAULT_GOAL := all
 FORCE:
@@ -94,29 +96,39 @@ $(eval $(call stage,global-route,13_global_route,global_route,$(FUNC_SDC),$(BUIL
 $(eval $(call stage,antennas,14_antennas,antennas,$(FUNC_SDC),$(BUILD)/13_global_route.odb))
 $(eval $(call stage,detail-route,15_routed,detail_route,,$(BUILD)/14_antennas.odb))
 $(eval $(call stage,fill,16_fill,fill,,$(BUILD)/15_routed.odb))
-$(eval $(call stage,eco,17_eco,eco,$(FUNC_SDC) flow/eco_repair.tcl,$(BUILD)/16_fill.odb $(BUILD)/16_fill.spef))
-$(BUILD)/16_fill.spef: $(BUILD)/16_fill.odb flow/extract.tcl
+$(eval $(call stage,flow-eco,17_eco,eco,$(FUNC_SDC) flow/eco_repair.tcl,$(BUILD)/16_fill.odb $(BUILD)/16_fill.spef))
+$(STAMPS)/extract.hash: FORCE
+	$(call stamp,flow/extract.tcl flow/kit.tcl,)
+$(BUILD)/16_fill.spef: $(STAMPS)/extract.hash $(BUILD)/16_fill.odb
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(call TIMED,extract) $(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1
 route: $(BUILD)/15_routed.odb
 
-# final database, def and netlist, and the gds streamed from them with the kit's layouts
+# final database, def and netlist, and the gds streamed from them with the kit's layouts.
+# in an eco's build the eco database is the final one.
+ifndef ECO_BASE
 final: $(BUILD)/final.odb
 $(STAMPS)/final.hash: FORCE
 	$(call stamp,flow/final.tcl $(COMMON),)
 $(BUILD)/final.odb: $(STAMPS)/final.hash $(BUILD)/17_eco.odb
 	$(call TIMED,final) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+else
+include eco/eco.mk
+endif
 
 gds: $(BUILD)/final.gds
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
+$(STAMPS)/gds.hash: FORCE
+	$(call stamp,flow/stream_gds.py,)
+$(BUILD)/final.gds: $(STAMPS)/gds.hash $(BUILD)/final.odb
 	$(call TIMED,gds) $(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
 
 # hand-off views: parasitics and a timing model for each corner, the abstract with its pin
-# antennas, netlist, constraints, gds and the scan chains. handoff adds the power reports.
+# antennas, netlist, constraints with their port delays resolved, gds and the scan chains.
+# handoff adds the power reports.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 KIT_CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 KIT_SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).scan.csv
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).scan.csv handoff-sdc
 $(STAMPS)/views.hash: FORCE
 	$(call stamp,flow/views.tcl flow/pin_antennas.tcl flow/check_lef_antenna.py flow/kit.tcl $(FUNC_SDC) $(SHIFT_SDC),)
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.hash $(BUILD)/final.odb $(BUILD)/final.gds
@@ -127,7 +139,6 @@ $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.hash $(BUILD)/final.odb $(BUILD)/final.g
 	done
 	$(OPENROAD) flow/pin_antennas.tcl > $(LOGS)/pin_antennas.log 2>&1 || { tail -20 $(LOGS)/pin_antennas.log; exit 1; }
 	$(PYTHON_EXE) flow/check_lef_antenna.py $@
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
 	for corner in $(VIEW_CORNERS); do \
 	  awk -v corner=$$corner '/^\*C_UNIT/ { unit = $$2 } /^\*D_NET/ { nets++; total += $$3 } \
@@ -183,6 +194,8 @@ check-scan-description: $(VIEWS)/$(DESIGN).scan.csv
 	then echo "scan_break: not caught"; exit 1; else echo "scan_break: caught"; grep '^\[ERROR' $(BUILD)/faults/scan_break.log; fi
 	rm $(BUILD)/faults/scan_break.odb
 
+PLACED_ODB ?= $(BUILD)/9_placed.odb
+
 # the project's own checks of the final design: utilization, clock insertion and skew at
 # each corner, and topmetal2 spacing in the gds
 CHECK_CORNERS := slow typ fast
@@ -201,7 +214,7 @@ check-tm2: $(BUILD)/final.gds
 # gds with two wide topmetal2 lines too close
 check-final-faults: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(BUILD)/faults
-	if VIEW_CORNER=slow CHECK_ODB=$(BUILD)/9_placed.odb CHECK_SPEF=$(BUILD)/views/limpet_wdm_slow.spef \
+	if VIEW_CORNER=slow CHECK_ODB=$(PLACED_ODB) CHECK_SPEF=$(BUILD)/views/limpet_wdm_slow.spef \
 	  $(OPENROAD) flow/check_final.tcl > $(BUILD)/faults/no_tree.log 2>&1; \
 	then echo "no_tree: not caught"; exit 1; else echo "no_tree: caught"; grep '^fail' $(BUILD)/faults/no_tree.log; fi
 	$(PYTHON_EXE) tests/faults/tm2_pair.py $(BUILD)/final.gds $(BUILD)/faults/tm2_pair.gds
@@ -218,7 +231,7 @@ paths: $(VIEWS)/$(DESIGN).lef
 	grep -A0 -E '^(== |Startpoint|Endpoint| +-?[0-9.]+ +slack)' $(BUILD)/paths_*.rpt
 
 # cells and cell area of each class at the checkpoints of the physical stages
-CENSUS_STAGES := 2_floorplan 9_placed 11_cts 12_cts_repair 14_antennas final
+CENSUS_STAGES ?= 2_floorplan 9_placed 11_cts 12_cts_repair 14_antennas final
 census: $(BUILD)/final.odb
 	rm -f $(BUILD)/census.rpt
 	for stage in $(CENSUS_STAGES); do \
@@ -240,7 +253,8 @@ $(BUILD)/timing_%.rpt: $(STAMPS)/report.hash $(BUILD)/9_placed.odb
 
 # floorplan check on the placed database and on the faults planted in copies of it
 CHECK_ODB ?= $(BUILD)/9_placed.odb
-export FLOORPLAN_ODB := $(BUILD)/2_floorplan.odb
+FLOORPLAN_ODB ?= $(BUILD)/2_floorplan.odb
+export FLOORPLAN_ODB
 check-floorplan: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) flow/check_floorplan.tcl
 
@@ -290,40 +304,63 @@ bench-other-lanes:
 early: $(BUILD)/9_placed.odb
 	$(SIGNOFF) --early $(BUILD)/9_placed.odb --out $(SIGNOFF_OUT)/early
 
-# the whole sign-off from a clean checkout: the design rebuilt to gds and its views, the
-# sign-off command, and the project's own checks of the final design, which run beside it.
-# every part runs even when another fails, and the target fails if any did. the release
-# bars are on by default, so nothing may stand open. the power runs come first, because a
-# planted fault of the sign-off run reads their activity.
+# the eco of release 1.0.1, on the released database in a build folder of its own. a make of
+# its own builds there, with the eco database as the final one, so every later target of this
+# file serves both.
+ECO ?= eco1
+ECO_RUN ?= eco-01
+ECO_BUILD := build/$(DESIGN)_$(ECO)
+ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) ECO=$(ECO) RUN=$(ECO_RUN)
+ECO_SIGNOFF := signoff run signoff/$(DESIGN)_$(ECO).toml -D build=$(ECO_BUILD) -D base=$(BUILD)
+# the flow scripts' platform liberty, which release 1.0 was signed off with
+PLATFORM_LIB := $$FLOW_HOME/platforms/ihp-sg13g2/lib
+eco: gds
+	$(ECO_MAKE) gds views
+
+# any later target on the eco's build, for example make eco-power or make eco-check-final
+eco-%: eco
+	$(ECO_MAKE) $*
+
+# the whole sign-off from a clean checkout: the released design rebuilt to gds, the eco on it
+# with its views, the eco's sign-off with the release bars at the kit's liberty revision and its
+# timing at the platform's, and the project's own checks of the eco database, which run beside
+# the first. every part runs even when another fails, and the target fails if any did. the
+# power runs come first, because a planted fault of the sign-off run reads their activity.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --release
-OWN_CHECKS := check-floorplan check-faults check-final check-tm2 check-final-faults check-lef-antenna \
-  check-scan-description scan-shift reset-x check-netlist-faults power check-power-fault handoff census
+OWN_CHECKS := check-floorplan check-final check-tm2 check-final-faults check-lef-antenna \
+  check-scan-description scan-shift reset-x check-netlist-faults power check-power-fault handoff census \
+  check-handoff-sdc compare-views
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "make signoff: started $$(date -u '+%Y-%m-%d %H:%M:%S') at commit $$(git rev-parse --short HEAD 2>/dev/null)" \
 	  | tee $(SIGNOFF_OUT)/make_signoff.log
-	$(MAKE) gds views
-	$(MAKE) power > $(SIGNOFF_OUT)/power_first.log 2>&1 || true
+	$(MAKE) gds
+	$(ECO_MAKE) gds views
+	$(ECO_MAKE) power > $(SIGNOFF_OUT)/power_first.log 2>&1 || true
 	failed=""; \
 	( for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check > $(SIGNOFF_OUT)/own_$$check.log 2>&1 && echo "own check $$check: passed" || echo "own check $$check: FAILED"; \
+	    $(ECO_MAKE) $$check > $(SIGNOFF_OUT)/own_$$check.log 2>&1 && echo "own check $$check: passed" || echo "own check $$check: FAILED"; \
 	  done ) > $(SIGNOFF_OUT)/own_checks.log & \
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log || true; \
+	$(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log || true; \
+	$(ECO_SIGNOFF) -D cell_lib=$(PLATFORM_LIB) --only timing -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/platform 2>&1 \
+	  | tee $(SIGNOFF_OUT)/platform.log || true; \
 	wait; \
 	cat $(SIGNOFF_OUT)/own_checks.log; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log || failed="$$failed signoff"; \
+	{ grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_OUT)/platform.log && ! grep -q '^FAIL' $(SIGNOFF_OUT)/platform.log; } \
+	  || failed="$$failed platform-timing"; \
 	for check in $$(sed -n 's/^own check \(.*\): FAILED$$/\1/p' $(SIGNOFF_OUT)/own_checks.log); do failed="$$failed $$check"; done; \
 	test $$(grep -c '^own check ' $(SIGNOFF_OUT)/own_checks.log) -eq $(words $(OWN_CHECKS)) || failed="$$failed own-checks-incomplete"; \
 	echo "make signoff: ended $$(date -u '+%Y-%m-%d %H:%M:%S')" | tee -a $(SIGNOFF_OUT)/make_signoff.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" | tee -a $(SIGNOFF_OUT)/make_signoff.log; exit 1; fi; \
 	echo "make signoff: the sign-off command and the own checks passed" | tee -a $(SIGNOFF_OUT)/make_signoff.log
 
-# the sign-off's record of its main figures (runs/signoff.csv), written and committed after a
+# the eco sign-off's record of its main figures (runs/signoff.csv), written and committed after a
 # change that moves them. a release run compares against it, so it is written in a run of its own.
-RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions,goals
+RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions,goals,frozen
 signoff-record:
-	$(SIGNOFF) --only $(RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/record
+	$(ECO_SIGNOFF) --only $(RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/record
 
 # continuous integration
 ci: model-check function all check-floorplan check-faults early bench-other-lanes
@@ -331,6 +368,8 @@ ci: model-check function all check-floorplan check-faults early bench-other-lane
 include model/Makefile.inc
 include tb/netlist.mk
 include flow/power.mk
+include flow/views_check.mk
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)

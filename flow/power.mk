@@ -2,7 +2,7 @@ BUILD ?= build/limpet_wdm
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 POWER := $(BUILD)/power
-POWER_RUN ?= $(notdir $(BUILD))
+POWER_RUN ?= $(RUN)
 POWER_TESTS := workload idle partial
 POWER_JOBS := $(shell echo $$(( $(THREADS) < 4 ? $(THREADS) : 4 )))
 POWER_BENCH := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
