@@ -100,7 +100,7 @@ $(eval $(call stage,flow-eco,17_eco,eco,$(FUNC_SDC) flow/eco_repair.tcl,$(BUILD)
 $(STAMPS)/extract.hash: FORCE
 	$(call stamp,flow/extract.tcl flow/kit.tcl,)
 $(BUILD)/16_fill.spef: $(STAMPS)/extract.hash $(BUILD)/16_fill.odb
-	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(call TIMED,extract) $(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1
+	EXTRACT_ODB=$(BUILD)/16_fill.odb EXTRACT_SPEF=$@ $(call TIMED,extract) $(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1
 route: $(BUILD)/15_routed.odb
 
 # final database, def and netlist, and the gds streamed from them with the kit's layouts.

@@ -4,15 +4,15 @@ Limpet-WDM Integration Notes
 
 ``limpet_wdm`` is handed to chip integration as a hard block with its views for the slow, typical
 and fast corners. The chip carries three instances, one per carrier, and each is the same layout.
-The figures below are from run route-05 (commit 5b017de), the release database, unless another run
-is named. The behaviour at the ports is given in the Limpet-WDM Interface, and the clocks, resets and
+The figures below are from run eco-01 (release 1.0.1), the release database, timed with the kit's
+standard-cell Liberty (revision 0.1.4), unless another run is named. The behaviour at the ports is given in the Limpet-WDM Interface, and the clocks, resets and
 floorplan in the Limpet-WDM Specification.
 
 Hand-off views
 ==============
 
-``make views`` writes the views of the final database into ``build/limpet_wdm/views``.
-``make handoff`` adds the three reports of ``make power`` and fails unless the folder then holds
+``make eco`` writes the views of the ECO database into ``build/limpet_wdm_eco1/views``, and
+``make eco-handoff`` adds the three reports of ``make power`` and fails unless the folder then holds
 exactly these files.
 
 .. list-table::
@@ -32,7 +32,7 @@ exactly these files.
    * - ``limpet_wdm_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics of each corner
    * - ``limpet_wdm.func.sdc``, ``limpet_wdm.shift.sdc``
-     - constraints of the functional and scan shift modes
+     - constraints of the functional and scan shift modes, with every port delay resolved
    * - ``limpet_wdm.scan.csv``
      - scan chains and shift settings
    * - ``power_full.rpt``, ``power_idle.rpt``, ``power_partial.rpt``
@@ -41,9 +41,9 @@ exactly these files.
 The parasitics are extracted with the kit's OpenRCX pattern rules, as sign-off extracts them.
 The slow and fast corners take the maximum and minimum capacitance by scaling that extraction in
 the SPEF unit line, so a reader of the files must apply ``*C_UNIT``. Resistance is nominal at every
-corner. For run route-05 the three files equal sign-off's, apart from the date line.
+corner. For run eco-01 the three files equal sign-off's, apart from the date line.
 
-.. list-table:: Signal wire capacitance (route-05)
+.. list-table:: Signal wire capacitance (eco-01)
    :header-rows: 1
 
    * - corner
@@ -51,13 +51,13 @@ corner. For run route-05 the three files equal sign-off's, apart from the date l
      - wire capacitance (pF)
    * - slow
      - 1.12 PF
-     - 591.496
+     - 591.472
    * - typical
      - 1 PF
-     - 528.122
+     - 528.100
    * - fast
      - 0.88 PF
-     - 464.747
+     - 464.728
 
 Each timing model is written from its own corner's SPEF and the functional constraints, in a
 session that has only that corner loaded, so the fast model never carries slow delays. The models
@@ -68,8 +68,16 @@ its own derates to the models' arcs. Clock insertion counts from an ideal edge a
 figures under Clocks by the delay of the constraints' ``sg13g2_buf_2`` on the clock port, 0.37 ns
 at slow, 0.21 ns typical and 0.12 ns fast in route-04. An output pin's capacitance in a model is
 the block's own load on that net, and its delay table is indexed by the whole load, so the chip's
-timer must add the pin's capacitance to the load it sees, as OpenSTA does. The models' arcs are
-compared with sign-off's paths in the run record views of route-04.
+timer must add the pin's capacitance to the load it sees, as OpenSTA does. The models are timed with the kit's Liberty revision 0.1.4, as is sign-off of release 1.0.1.
+
+``make compare-views`` times each model in a wrapper and the flat routed block at the same corner
+with the same plain constraints and no derates. Every setup, hold and late clock-to-output arc of
+the models of eco-01 agrees with the flat block within 0.8 ps (runs/eco-01.rst). A model's early
+clock-to-output arc equals its late one, because the model writer keeps one arc, so at the chip the
+models read hold on the block's outputs too optimistically: the flat block's earliest outputs come
+up to 219 ps sooner at slow, 139 ps typical and 102 ps fast (``s_axi_arready``), and 128, 94 and
+69 ps sooner on ``sm_valid``. The chip should time hold at the block's outputs from the netlist and
+SPEF, or allow that margin.
 
 Outline and pins
 ================
@@ -113,8 +121,8 @@ Supplies
 VDD and VSS are the block pins on TopMetal1 straps that run north-south over the whole core, 4 um
 wide and 75.6 um apart for each net. The chip's TopMetal2 straps are expected to run east-west over
 the block and to join the TopMetal1 straps where they cross. The block draws nothing on TopMetal2.
-Static IR drop inside the block, fed at crossings every 150 um, is 0.037% on VSS and 0.038% on VDD
-at full load (sign-off, route-05). That share of the 3% limit is the block's own, and the chip's drop adds to it.
+Static IR drop inside the block, fed at crossings every 150 um, is 0.038% on VSS and 0.038% on VDD
+at full load (sign-off, eco-01). That share of the 3% limit is the block's own, and the chip's drop adds to it.
 
 Clocks
 ======
@@ -124,10 +132,10 @@ edges aligned, ``ctrl_clk`` at half the rate. Paths between the two domains are 
 synchronous paths, so the chip must deliver both clocks to the block's pins with their edges
 aligned within the skew that its own clock plan allows for. Both trees are balanced to each other
 at the slow corner, and the SRAM clock pins are placed about 0.5 ns ahead of the ``clk`` registers.
-Within the block the ``clk`` registers spread over 0.547 ns at the slow corner, 0.349 ns typical
+Within the block the ``clk`` registers spread over 0.546 ns at the slow corner, 0.348 ns typical
 and 0.215 ns fast.
 
-.. list-table:: Insertion delay at the registers (``make check-final``, route-05)
+.. list-table:: Insertion delay at the registers (``make check-final``, eco-01)
    :header-rows: 1
 
    * - clock
@@ -148,7 +156,7 @@ and 0.215 ns fast.
    * - ``clk``
      - fast
      - 1.472
-     - 1.571
+     - 1.570
      - 1.687
    * - ``ctrl_clk``
      - slow
@@ -168,9 +176,9 @@ and 0.215 ns fast.
 
 The insertion delays count from the clock pin, with the 5% late derate of the constraints. The port
 budgets count from the mean arrival midway between early and late, which sign-off reads as
-3.450 ns at slow, 2.182 ns typical and 1.465 ns fast for ``clk``, and 3.294, 2.072 and 1.409 ns
+3.447 ns at slow, 2.180 ns typical and 1.463 ns fast for ``clk``, and 3.292, 2.070 and 1.407 ns
 for ``ctrl_clk``. The chip's clock tree must allow for that latency at the block's clock pins. The
-SRAM clock pins are 0.48 to 0.68 ns ahead of the ``clk`` register mean at the slow corner.
+SRAM clock pins are 0.476 to 0.677 ns ahead of the ``clk`` register mean at the slow corner.
 
 Interfaces
 ==========
@@ -215,9 +223,14 @@ mean clock arrival at the block's registers. The rest of the period belongs to t
 ``rst_n`` and ``ctrl_rst_n`` are asynchronous. Each reaches only the first flop of its own
 synchronizer, and the wire from the pin is bounded by one period of its clock.
 
-The hand-off SDCs read their port budgets against the mean clock arrival through the sign-off
-tool's helper (``/opt/signoff/sdc.tcl``), which they source. A chip flow without that tool takes the
-block's port timing from the Liberty models.
+The project's SDCs set each budget against the register nearest the tree's mean arrival through a
+helper of the sign-off tool. The hand-off SDCs are written from the database instead, so every port
+delay is a number against a named register clock pin (``-reference_pin``) and the files source
+nothing. The register is the one nearest the mean at all three corners at once
+(``u_fht.delay_stage[0].entry[13].channel[0].value_q[8]`` for ``clk`` and
+``u_axi_slave.s_axi_rdata[13]`` for ``ctrl_clk``). ``make eco-check-handoff-sdc`` times the block
+with both in each mode and corner, and finds the slacks within 4.6 ps, the gap between that choice
+and a one-corner session's.
 
 Resets
 ======
@@ -254,7 +267,7 @@ Scan chains
 ===========
 
 The sixteen chains go from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk`` flops
-(508 or 509 each) and chain 15 the 134 ``ctrl_clk`` flops, 7,763 flops in all (route-05). The four
+(508 or 509 each) and chain 15 the 134 ``ctrl_clk`` flops, 7,763 flops in all (eco-01). The four
 flops of the reset synchronizers are on no chain. Scan data enters each flop on ``SCD`` and leaves
 on ``Q``, and buffers and hold delay cells stand between some of them.
 
@@ -288,7 +301,7 @@ At the typical corner (1.20 V, 25 C), with the typical parasitics and over one W
 the testbench's runs on the final netlist, the standard cells draw 25.76 mW at full load, 3.24 mW
 at idle (12.6%, limit 15%) and 8.93 mW with 128 finger slots active (34.6%, limit 40%). 99.0% of
 the 7,767 flops are behind clock gates (limit 90%). The SRAMs draw 0.41 mW at full load. The split
-below is from run route-05 (``make power``), in mW.
+below is from run eco-01 (``make eco-power``), in mW.
 
 .. list-table::
    :header-rows: 1
@@ -298,9 +311,9 @@ below is from run route-05 (``make power``), in mW.
      - idle
      - 128 finger slots
    * - clock tree (buffers, inverters and clock gates)
-     - 10.9424
-     - 2.9212
-     - 4.9282
+     - 10.9423
+     - 2.9211
+     - 4.9281
    * - registers
      - 8.8293
      - 0.3044
@@ -314,9 +327,9 @@ below is from run route-05 (``make power``), in mW.
      - 0.0142
      - 0.0144
    * - standard cells
-     - 25.7605
-     - 3.2399
-     - 8.9255
+     - 25.7604
+     - 3.2398
+     - 8.9254
    * - SRAMs
      - 0.4146
      - 0.0026
@@ -325,10 +338,9 @@ below is from run route-05 (``make power``), in mW.
 At idle, 2.89 mW of the clock tree is drawn by the cells ahead of the clock gates: the trunk, the
 tree builder's delay buffers and the chains that balance the gated groups. The registers that
 still draw power are the 78 flops outside the gates (``u_regs``, ``u_axi_slave``, ``u_ingress``
-and the reset synchronizers). The reports of route-05 name their run by the build folder,
-``limpet_wdm``.
+and the reset synchronizers). The reports name their run, eco-01.
 
-``make power`` writes one report for each load into ``build/limpet_wdm/power``:
+``make eco-power`` writes one report for each load into ``build/limpet_wdm_eco1/power``:
 ``power_full.rpt``, ``power_idle.rpt`` and ``power_partial.rpt``. Each names its run, test, window,
 corner and parasitics, and gives the split above, the power of each unit with its SRAMs apart, and
 the two ratios and the share of gated flops against their limits. ``power_full.rpt`` also gives

@@ -1018,14 +1018,26 @@ with the slack on the extracted parasitics: extraction read 4 ps less at the med
 the 5th percentile and 102 ps less at the 1st. The margin is that 1st percentile, and the ECO
 stage repairs the endpoints that extraction still finds short.
 
+The ECO stage of the flow reads the nominal extraction at both corners. Release 1.0.1 therefore
+closes the released database with an ECO of its own, ``eco/eco1.tcl``, which ``make eco`` runs on
+the released database into a build folder of its own, ``build/limpet_wdm_eco1``, while the frozen
+flow still rebuilds release 1.0. It reads the extraction scaled by 1.12 and 0.88, as sign-off's
+corners are, and the kit's Liberty revision, which the flow and the hand-off models read too. Its
+slack was within 3.4 ps of sign-off's on every near-critical endpoint of route-05, and it repairs
+to 30 ps: setup with the resizer, hold by a delay cell ahead of each short endpoint's data pin.
+Cells that it does not change stay locked, and only the nets on changed cells are routed again. Its
+sign-off configuration, ``signoff/limpet_wdm_eco1.toml``, lists the corners with the kit's Liberty
+and holds the database to release 1.0 in a ``[frozen]`` table.
+
 
 Sign-off and checks
 ===================
 
 The block is signed off by the installed ``signoff`` command, configured in signoff/ with the
-specification's locked limits. ``make signoff`` rebuilds the design to GDS, the hand-off views and
-the power runs, then runs the whole sign-off with the release bars and the project's own checks
-below side by side. Every miss stands in the pending list with its figure until it is mended. The
+specification's locked limits. ``make signoff`` rebuilds the design to GDS, runs the ECO of the
+release on it, builds the hand-off views and the power runs from the ECO database, then runs the
+ECO's whole sign-off with the release bars and the project's own checks below side by side, and
+last the ECO's timing with the platform's Liberty revision as well. Every miss stands in the pending list with its figure until it is mended. The
 sign-off run also plants the fault of each own check in a copy of the built design and expects
 the check to fail (``[[fault]]`` in the configuration).
 
@@ -1066,6 +1078,14 @@ the check to fail (``[[fault]]`` in the configuration).
    * - the hand-off folder holds exactly the listed views and reports
      - ``handoff``
      - a missing power report
+   * - the hand-off constraints, written with their port delays resolved, give the project SDC's
+       slacks within 20 ps in each mode at each corner
+     - ``check-handoff-sdc``
+     - a copy with one port's input delay moved by 0.3 ns
+   * - each corner's Liberty model gives the flat block's setup, hold and late clock-to-output
+       arcs within 2 ps
+     - ``compare-views``
+     - a model with one setup arc moved by 0.2 ns
 
 The block is one level, so flat timing across a hierarchy does not apply. The SDC sets no slew
 limit on clock paths, so no clock-path slew script is needed beyond the sign-off's own clock-pin

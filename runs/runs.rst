@@ -183,13 +183,31 @@ Routing columns stay empty until a run reaches global routing.
      - 972,032
      - 52,063
      - `route-05`_
+   * - eco-01
+     - RELEASE_COMMIT, on the database of route-05
+     - 2
+     - ECO, GDS, views and the ECO's whole sign-off with the release bars at the kit's Liberty
+       revision: SIGNOFF PASS
+     - +0.052 (sign-off, kit's Liberty), +0.236 (platform's)
+     - 0
+     - +0.032 (sign-off, fast, kit's Liberty), +0.077 (platform's)
+     - 0
+     - 0 (the kit's deck), 0 router markers, 0 antenna nets
+     - 972,059
+     - 52,064
+     - `eco-01`_
+
+Figures marked sign-off up to route-05 read the Liberty of the OpenROAD flow scripts' platform
+(revision 0.1.3), as release 1.0's sign-off did. The flow's own figures, and every figure of
+eco-01 unless marked, read the kit's (revision 0.1.4).
 
 The hand-off views written from route-04, and their comparison with sign-off, are recorded in
-`views of route-04`_. The release views of route-05 are written by the same scripts and were not
-compared arc by arc again.
+`views of route-04`_. The release views of route-05 were not compared arc by arc again. Those of
+eco-01 are compared with flat timing at each corner by ``make compare-views`` (`eco-01`_).
 
 .. _route-04: route-04.rst
 .. _route-05: route-05.rst
+.. _eco-01: eco-01.rst
 .. _views of route-04: views-route04.rst
 .. _place-01 and place-02: place-01-02.rst
 .. _route-01: route-01.rst
