@@ -184,7 +184,7 @@ Routing columns stay empty until a run reaches global routing.
      - 52,063
      - `route-05`_
    * - eco-01
-     - RELEASE_COMMIT, on the database of route-05
+     - 7aea186, on the database of route-05
      - 2
      - ECO, GDS, views and the ECO's whole sign-off with the release bars at the kit's Liberty
        revision: SIGNOFF PASS

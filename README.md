@@ -19,7 +19,7 @@ gap, and the user table and registers toward the west end, where the AXI pins ar
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit RELEASE_COMMIT: the database of release 1.0 (run route-05) with the timing
+Release 1.0.1 is commit 7aea186: the database of release 1.0 (run route-05) with the timing
 ECO of run eco-01, which closes it on the kit's own standard-cell Liberty (revision 0.1.4). Release
 1.0 had been signed off with the Liberty of the OpenROAD flow scripts' platform (revision 0.1.3),
 while its flow and hand-off models read the kit's, and at the kit's revision route-05 missed setup
@@ -32,7 +32,7 @@ One `make signoff` from a fresh clone with an empty build folder rebuilt route-0
 (`make eco`, script `eco/eco1.tcl`, build folder `build/limpet_wdm_eco1`), built the views from the
 ECO database and ended with SIGNOFF PASS for `signoff/limpet_wdm_eco1.toml` with the release bars at
 the kit's revision, passed sign-off's timing at the platform's revision, and passed every own check,
-in RELEASE_MINUTES minutes of wall-clock time. Against release 1.0 the hand-off views also change:
+in 71 minutes of wall-clock time. Against release 1.0 the hand-off views also change:
 
 - the constraints are written from the database with every port delay resolved against a named
   register, so they read in any STA tool without the sign-off tool's helper, and a check shows that
@@ -40,7 +40,7 @@ in RELEASE_MINUTES minutes of wall-clock time. Against release 1.0 the hand-off 
 - the Liberty models are compared with flat timing of the routed block at each corner;
 - the power reports name the run that made them.
 
-`make handoff` writes the views below into `build/limpet_wdm_eco1/views`. The timing models and
+`make eco-handoff` writes the views below into `build/limpet_wdm_eco1/views`. The timing models and
 all figures of this release are timed with the kit's Liberty revision 0.1.4.
 
 | view | files |
@@ -72,7 +72,7 @@ another run. runs/runs.rst holds the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS: SIGNOFF_PASSED checks passed, 9 planted faults caught; rebuilt and levels not applicable | eco-01 |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS: 31 checks passed, 9 planted faults caught; lock, rebuilt and levels not applicable (the fresh clone's folder has no locked limits beside it, and `signoff lock` passes in the checkout) | eco-01 |
 | core clock, slow corner, OCV 5%, 250 ps setup uncertainty, both modes | 8.477 ns, WNS >= 0 | +0.052 ns (+0.236 ns with the platform's Liberty) | eco-01 |
 | hold, slow and fast corners, 50 ps uncertainty | WNS >= 0 | +0.032 ns (fast), +0.125 ns (slow); +0.077 and +0.226 ns with the platform's Liberty | eco-01 |
 | port budgets | dsp 3.4 ns, sm 3.8 ns, AXI 9.3 ns | met in every mode and corner; port-register skew 0.148 ns (limit 0.5) | eco-01 |
