@@ -23,8 +23,9 @@ Release 1.0.1 is commit 7aea186: the database of release 1.0 (run route-05) with
 ECO of run eco-01, which closes it on the kit's own standard-cell Liberty (revision 0.1.4). Release
 1.0 had been signed off with the Liberty of the OpenROAD flow scripts' platform (revision 0.1.3),
 while its flow and hand-off models read the kit's, and at the kit's revision route-05 missed setup
-by 0.027 ns and hold by 0.009 ns (runs/eco-01.rst). The ECO sizes up two cells of the user table's
-admission cone and puts one delay cell ahead of a flop of a `ctrl_clk` to `clk` crossing. Nothing
+by 0.027 ns and hold by 0.009 ns (runs/eco-01.rst). The ECO sizes up one gate of the user table's
+admission cone and one buffer of the status read path, and puts one delay cell ahead of a flop of
+a `ctrl_clk` to `clk` crossing. Nothing
 else moved: sign-off's `[frozen]` check finds 1 cell added, 2 resized, 1 moved by one site and 11
 nets rerouted against route-05.
 
