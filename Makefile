@@ -121,21 +121,24 @@ $(STAMPS)/gds.hash: FORCE
 $(BUILD)/final.gds: $(STAMPS)/gds.hash $(BUILD)/final.odb
 	$(call TIMED,gds) $(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
 
-# hand-off views: parasitics and a timing model for each corner, the abstract with its pin
-# antennas, netlist, constraints with their port delays resolved, gds and the scan chains.
-# handoff adds the power reports.
+# hand-off views: parasitics and a late and an early timing model for each corner, the
+# abstract with its pin antennas, netlist, constraints with their port delays resolved, gds
+# and the scan chains. handoff adds the power reports.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 KIT_CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 KIT_SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).scan.csv handoff-sdc
 $(STAMPS)/views.hash: FORCE
-	$(call stamp,flow/views.tcl flow/pin_antennas.tcl flow/check_lef_antenna.py flow/kit.tcl $(FUNC_SDC) $(SHIFT_SDC),)
+	$(call stamp,flow/views.tcl flow/early_model.py flow/pin_antennas.tcl flow/check_lef_antenna.py flow/kit.tcl $(FUNC_SDC) $(SHIFT_SDC),)
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.hash $(BUILD)/final.odb $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
+	rm -f $(VIEWS)/$(DESIGN)_*.lib
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(call TIMED,views_$$corner) $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	  $(PYTHON_EXE) flow/early_model.py $(VIEWS)/$(DESIGN)_$${corner}_late.lib $(BUILD)/views_early_$$corner.tsv \
+	    $(VIEWS)/$(DESIGN)_$${corner}_early.lib; \
 	done
 	$(OPENROAD) flow/pin_antennas.tcl > $(LOGS)/pin_antennas.log 2>&1 || { tail -20 $(LOGS)/pin_antennas.log; exit 1; }
 	$(PYTHON_EXE) flow/check_lef_antenna.py $@
@@ -159,7 +162,7 @@ $(VIEWS)/$(DESIGN).scan.csv: $(STAMPS)/scan_description.hash $(BUILD)/final.odb
 # the views and the three power reports in one folder, and nothing else there
 POWER_REPORTS := $(foreach load,idle partial full,$(BUILD)/power/power_$(load).rpt)
 HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(notdir $(FUNC_SDC) $(SHIFT_SDC)) $(DESIGN).scan.csv \
-  $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) $(notdir $(POWER_REPORTS))
+  $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner)_late.lib $(DESIGN)_$(corner)_early.lib $(DESIGN)_$(corner).spef) $(notdir $(POWER_REPORTS))
 handoff: views power
 	for report in $(POWER_REPORTS); do \
 	  test -s $$report || { echo "handoff: $$report is missing"; exit 1; }; \

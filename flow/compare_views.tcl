@@ -2,8 +2,10 @@ source [file join [file dirname [info script]] kit.tcl]
 
 set corner $::env(VIEW_CORNER)
 set build $::env(BUILD_DIR)
-set model $build/views/limpet_wdm_$corner.lib
-if {[info exists ::env(VIEW_MODEL)]} { set model $::env(VIEW_MODEL) }
+set late_model $build/views/limpet_wdm_${corner}_late.lib
+if {[info exists ::env(VIEW_LATE_MODEL)]} { set late_model $::env(VIEW_LATE_MODEL) }
+set early_model $build/views/limpet_wdm_${corner}_early.lib
+if {[info exists ::env(VIEW_EARLY_MODEL)]} { set early_model $::env(VIEW_EARLY_MODEL) }
 set report $build/views_compare_$corner.rpt
 if {[info exists ::env(VIEW_COMPARE_REPORT)]} { set report $::env(VIEW_COMPARE_REPORT) }
 set stem [file rootname $report]
@@ -65,11 +67,13 @@ proc port_rows {} {
 }
 
 # model session
-# the model cell is placed in a wrapper with the block's own ports
+# the model cell is placed in a wrapper with the block's own ports. the late model is the max
+# library and the early model the min library, as a chip reads them.
 if {[info exists ::env(VIEW_COMPARE_SESSION)]} {
-  read_liberty $model
-  set cell [lindex [get_lib_cells */limpet_wdm] 0]
-  if {$cell eq ""} { error "no cell limpet_wdm in $model" }
+  read_liberty -max $late_model
+  read_liberty -min $early_model
+  set cell [lindex [get_lib_cells limpet_wdm_*_late/limpet_wdm] 0]
+  if {$cell eq ""} { error "no cell limpet_wdm in $late_model" }
   set ports {}
   set declarations {}
   set iterator [$cell liberty_port_iterator]
@@ -99,16 +103,19 @@ if {[info exists ::env(VIEW_COMPARE_SESSION)]} {
   read_comparison_constraints
   set rows [port_rows]
 
-  # clock tree paths
-  set channel [open $model r]
-  set text [read $channel]
-  close $channel
+  # clock tree paths, the min one from the early model and the max one from the late
+  set models [dict create min $early_model max $late_model]
+  dict for {side model} $models {
+    set channel [open $model r]
+    set text($side) [read $channel]
+    close $channel
+  }
   foreach clock {clk ctrl_clk} {
-    set start [string first "pin(\"$clock\")" $text]
-    if {$start < 0} { error "no pin $clock in $model" }
-    set end [string first "pin(" $text [expr {$start + 1}]]
-    set group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-    foreach side {min max} {
+    dict for {side model} $models {
+      set start [string first "pin(\"$clock\")" $text($side)]
+      if {$start < 0} { error "no pin $clock in $model" }
+      set end [string first "pin(" $text($side) [expr {$start + 1}]]
+      set group [string range $text($side) $start [expr {$end < 0 ? "end" : $end}]]
       if {![regexp "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\)\[^v\]*values\\(\"(\[-0-9.\]+)\"\\)" \
         $group -> tree($side)]} {
         error "no ${side}_clock_tree_path rise of $clock in $model"
@@ -127,7 +134,7 @@ if {[info exists ::env(VIEW_COMPARE_SESSION)]} {
 }
 
 set_thread_count $::env(THREADS)
-foreach input [list $model $build/final.odb $build/views/limpet_wdm_$corner.spef] {
+foreach input [list $late_model $early_model $build/final.odb $build/views/limpet_wdm_$corner.spef] {
   if {![file readable $input]} { utl::error FLW 1101 "$input is missing" }
 }
 file mkdir [file dirname $report]
@@ -173,17 +180,27 @@ foreach clock {clk ctrl_clk} {
   lappend rows [list $clock {register insertion mean} rise $clock [expr {[tcl::mathop::+ {*}$register_means] / [llength $register_means]}]]
 }
 
+# early to late gap of the models' clock to output arcs
+set gap {0.0 none}
+dict for {key entry} $expected {
+  lassign $key port check edge
+  set early_key [list $port {clock to output min} $edge]
+  if {$check ne {clock to output max} || ![dict exists $expected $early_key]} continue
+  set difference [expr {1000.0 * ([lindex $entry 1] - [lindex [dict get $expected $early_key] 1])}]
+  if {$difference > [lindex $gap 0]} { set gap [list $difference "$port $edge"] }
+}
+
 # comparison
-# the model keeps one clock to output arc per edge, taken from the late arrival, so its
-# early arrival at an output is the late one. its min clock tree path is that of the sram
-# clock pins, and it has no mean. those rows are listed but not judged.
+# a model's min clock tree path is that of the sram clock pins, and it has no mean, so the
+# register insertion rows are listed but not judged.
 # the tolerance is 2 ps, because setup and hold agree to 0.01 ps and the clock to output
 # arcs, a driver table read at the 10 fF load, stay within 0.8 ps of the delay calculator
 # on the routed port nets at every corner.
 set tolerance 2.0
-set unjudged {{clock to output min} {register insertion min} {register insertion mean}}
+set unjudged {{register insertion min} {register insertion mean}}
 set channel [open $report w]
-puts $channel "model  $model"
+puts $channel "late   $late_model"
+puts $channel "early  $early_model"
 puts $channel "flat   $build/final.odb with [file tail $build/views/limpet_wdm_$corner.spef], corner $corner"
 puts $channel "diff   flat minus model"
 puts $channel ""
@@ -191,7 +208,6 @@ puts $channel [format "%-18s %-24s %-4s %-8s %9s %9s %9s  %s" port check edge cl
 set judged 0
 set failed 0
 set largest {0.0 none}
-set hold_gap {0.0 none}
 foreach row $rows {
   lassign $row port check edge clock value
   set key [list $port $check $edge]
@@ -206,7 +222,6 @@ foreach row $rows {
   set difference [expr {1000.0 * ($value - $model_value)}]
   set line [format "%-18s %-24s %-4s %-8s %9.3f %9.3f %9.1f" $port $check $edge $clock $value $model_value $difference]
   if {$check in $unjudged} {
-    if {$check eq {clock to output min} && abs($difference) > abs([lindex $hold_gap 0])} { set hold_gap [list $difference $where] }
     puts $channel "$line  no"
     continue
   }
@@ -232,8 +247,8 @@ puts $channel ""
 
 set summary [format "largest difference %.1f ps at %s, tolerance %.1f ps, %d rows judged" \
   [lindex $largest 0] [lindex $largest 1] $tolerance $judged]
-set note [format "note %s: clock to output min not judged, the model's early arc is up to %.1f ps later than the flat block (%s)" \
-  $corner [expr {-[lindex $hold_gap 0]}] [lindex $hold_gap 1]]
+set note [format "note %s: the early clock to output arcs come up to %.1f ps before the late ones (%s)" \
+  $corner {*}$gap]
 if {$failed || !$judged} {
   set verdict "fail $corner: $failed rows fail, $summary"
 } else {

@@ -62,4 +62,43 @@ rename kept_driving_cell set_driving_cell
 # it, and the model takes those loads off again. reading the parasitics again drops the
 # reduced nets, so the output arcs don't count the load twice (30 ps at typ).
 read_spef $spef
-write_timing_model -library_name limpet_wdm_$corner -cell_name limpet_wdm $views/limpet_wdm_$corner.lib
+write_timing_model -library_name limpet_wdm_${corner}_late -cell_name limpet_wdm $views/limpet_wdm_${corner}_late.lib
+
+# early clock to output shifts
+# write_timing_model keeps only the late arrival at each output, so every output and edge gets
+# the flat block's early minus late arrival, which flow/early_model.py adds to the late model's
+# delay tables. the derates that write_timing_model set aside are dropped, and the parasitics
+# are read again for the reason above.
+unset_timing_derate
+read_spef $spef
+set shifts [open $build/views_early_$corner.tsv w]
+puts $shifts [join {pin edge start {late ns} {early ns} {shift ns}} \t]
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    # a path from an input port stands for a combinational arc, any other for its clock's port.
+    # the next search frees the path, so it is read at once.
+    set starts {}
+    set arrivals {}
+    foreach side {max min} {
+      set path [find_timing_paths -${edge}_to $port -path_delay $side]
+      if {![llength $path]} continue
+      set start [get_property $path startpoint]
+      if {![get_property $start is_port]} {
+        set start [lindex [get_property [get_property $path startpoint_clock] sources] 0]
+      }
+      lappend starts [get_full_name $start]
+      lappend arrivals [sta::time_sta_ui [$path data_arrival_time]]
+    }
+    if {![llength $starts]} continue
+    if {[llength $starts] != 2} { utl::error FLW 703 "$name $edge has only one of its late and early paths" }
+    lassign $starts late_start early_start
+    if {$late_start ne $early_start} {
+      utl::error FLW 704 "$name $edge: the late path starts at $late_start and the early one at $early_start"
+    }
+
+    lassign $arrivals late early
+    puts $shifts [join [list $name $edge $late_start {*}[lmap value [list $late $early [expr {$early - $late}]] { format %.5f $value }]] \t]
+  }
+}
+close $shifts

@@ -1,46 +1,29 @@
-import re
 import sys
+from pathlib import Path
 
-# a copy of a timing model with the tables of one arc of one pin shifted
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "flow"))
+
+from early_model import CHECK_TABLES, DELAY_TABLES, attribute, pin_groups, replaced, shift_tables, timing_groups
+
+# a copy of a timing model with the delay or check tables of one arc of one pin shifted,
+# transition tables left as they are
 source, target, pin, timing_type, shift = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5])
 text = open(source).read()
-start = text.find(f'pin("{pin}")')
-if start < 0:
+spans = [(start, end) for name, start, end in pin_groups(text) if name == pin]
+if not spans:
     sys.exit(f"no pin {pin} in {source}")
 
-
-def group_end(position):
-    depth = 0
-    for index in range(text.index("{", position), len(text)):
-        if text[index] == "{":
-            depth += 1
-        elif text[index] == "}":
-            depth -= 1
-            if depth == 0:
-                return index + 1
-    sys.exit(f"unbalanced braces after {pin} in {source}")
-
-
-def shifted(match):
-    values = ",".join(f"{float(value) + shift:.5f}" for value in match.group(1).split(","))
-    return f'values("{values}")'
-
-
-end = group_end(start)
-pieces = []
-cursor = start
+edits = []
 tables = 0
-for timing in re.finditer(r"timing\(\)", text[start:end]):
-    first = start + timing.start()
-    last = group_end(first)
+for first, last in timing_groups(text, *spans[0]):
     group = text[first:last]
-    if not re.search(rf"timing_type\s*:\s*{timing_type}\s*;", group):
+    if attribute(group, "timing_type") != timing_type:
         continue
-    group, count = re.subn(r'values\("([^"]*)"\)', shifted, group)
+    group, count = shift_tables(group, [*DELAY_TABLES, *CHECK_TABLES], shift)
+    edits.append((first, last, group))
     tables += count
-    pieces.append(text[cursor:first] + group)
-    cursor = last
 if not tables:
     sys.exit(f"{pin} has no {timing_type} tables in {source}")
-open(target, "w").write(text[:start] + "".join(pieces) + text[cursor:])
+open(target, "w").write(replaced(text, edits))
 print(f"{pin} {timing_type}: {tables} tables shifted by {shift:+.3f} ns")
