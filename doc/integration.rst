@@ -65,8 +65,9 @@ are nominal. They hold no on-chip variation derate and no clock uncertainty, and
 driving cells are left out, so the chip times its own drivers into the block's pins and applies
 its own derates to the models' arcs. Clock insertion counts from an ideal edge at ``clk`` and
 ``ctrl_clk``. The mean ``clk`` arrival at the registers is therefore lower in the models than the
-figures under Clocks by the delay of the constraints' ``sg13g2_buf_2`` on the clock port, 0.37 ns
-at slow, 0.21 ns typical and 0.12 ns fast in route-04. An output pin's capacitance in a model is
+figures under Clocks by the delay of the constraints' ``sg13g2_buf_2`` on the clock port, 0.24 ns
+at slow, 0.14 ns typical and 0.08 ns fast in eco-01 (0.04, 0.02 and 0.01 ns on ``ctrl_clk``).
+An output pin's capacitance in a model is
 the block's own load on that net, and its delay table is indexed by the whole load, so the chip's
 timer must add the pin's capacitance to the load it sees, as OpenSTA does. The models are timed with the kit's Liberty revision 0.1.4, as is sign-off of release 1.0.1.
 
@@ -105,9 +106,9 @@ inputs could break the antenna rule in the chip's GDS while the block's own chec
 flow therefore gives every signal pin its areas after the abstract is written, summed from the
 final database and the kit's cell abstract and stated on the layer that the pin is drawn on. An
 input states ``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``, the gate area of the cell inputs on
-its net inside the block. For most inputs that is the port buffer or the hold delay cell beside
-the pin, as for ``dsp_valid`` with 0.1092 um\ :sup:`2` of ``sg13g2_dlygate4sd3_1``, and for
-``clk`` the buffers at the root of its tree with 2.1762 um\ :sup:`2`. The 27 unread
+its net inside the block. In eco-01, for most inputs that is the port buffer or the hold delay
+cell beside the pin, as for ``dsp_valid`` with 0.1092 um\ :sup:`2` of ``sg13g2_dlygate4sd3_1``,
+and for ``clk`` the buffers at the root of its tree with 2.1762 um\ :sup:`2`. The 27 unread
 AXI inputs reach no cell and state 0. An output states ``ANTENNADIFFAREA``, the diffusion of its
 driver, as for ``sm_valid`` with 0.7086 um\ :sup:`2` of ``sg13g2_buf_1``, together with any diode on
 the net. ``test_mode`` also states the 32.2464 um\ :sup:`2` of its 16 diodes inside the block. The
@@ -132,8 +133,8 @@ edges aligned, ``ctrl_clk`` at half the rate. Paths between the two domains are 
 synchronous paths, so the chip must deliver both clocks to the block's pins with their edges
 aligned within the skew that its own clock plan allows for. Both trees are balanced to each other
 at the slow corner, and the SRAM clock pins are placed about 0.5 ns ahead of the ``clk`` registers.
-Within the block the ``clk`` registers spread over 0.546 ns at the slow corner, 0.348 ns typical
-and 0.215 ns fast.
+In eco-01 the ``clk`` registers spread over 0.546 ns at the slow corner, 0.348 ns typical and
+0.215 ns fast.
 
 .. list-table:: Insertion delay at the registers (``make check-final``, eco-01)
    :header-rows: 1
@@ -175,10 +176,11 @@ and 0.215 ns fast.
      - 1.542
 
 The insertion delays count from the clock pin, with the 5% late derate of the constraints. The port
-budgets count from the mean arrival midway between early and late, which sign-off reads as
-3.447 ns at slow, 2.180 ns typical and 1.463 ns fast for ``clk``, and 3.292, 2.070 and 1.407 ns
-for ``ctrl_clk``. The chip's clock tree must allow for that latency at the block's clock pins. The
-SRAM clock pins are 0.476 to 0.677 ns ahead of the ``clk`` register mean at the slow corner.
+budgets count from the mean arrival midway between early and late, which the sign-off of eco-01
+reads as 3.447 ns at slow, 2.180 ns typical and 1.463 ns fast for ``clk``, and 3.292, 2.070 and
+1.407 ns for ``ctrl_clk``. The chip's clock tree must allow for that latency at the block's clock
+pins. The SRAM clock pins of eco-01 are 0.476 to 0.677 ns ahead of the ``clk`` register mean at
+the slow corner (runs/eco-01.rst).
 
 Interfaces
 ==========
@@ -226,11 +228,11 @@ synchronizer, and the wire from the pin is bounded by one period of its clock.
 The project's SDCs set each budget against the register nearest the tree's mean arrival through a
 helper of the sign-off tool. The hand-off SDCs are written from the database instead, so every port
 delay is a number against a named register clock pin (``-reference_pin``) and the files source
-nothing. The register is the one nearest the mean at all three corners at once
+nothing. In eco-01 the register is the one nearest the mean at all three corners at once
 (``u_fht.delay_stage[0].entry[13].channel[0].value_q[8]`` for ``clk`` and
 ``u_axi_slave.s_axi_rdata[13]`` for ``ctrl_clk``). ``make eco-check-handoff-sdc`` times the block
-with both in each mode and corner, and finds the slacks within 4.6 ps, the gap between that choice
-and a one-corner session's.
+with both in each mode and corner, and finds the slacks of eco-01 within 4.6 ps, the gap between
+that choice and a one-corner session's (runs/eco-01.rst).
 
 Resets
 ======
@@ -297,11 +299,11 @@ comment lines give the shift settings that the scan shift constraints hold, the 
 Power
 =====
 
-At the typical corner (1.20 V, 25 C), with the typical parasitics and over one Walsh symbol of
-the testbench's runs on the final netlist, the standard cells draw 25.76 mW at full load, 3.24 mW
-at idle (12.6%, limit 15%) and 8.93 mW with 128 finger slots active (34.6%, limit 40%). 99.0% of
-the 7,767 flops are behind clock gates (limit 90%). The SRAMs draw 0.41 mW at full load. The split
-below is from run eco-01 (``make eco-power``), in mW.
+The figures of this section are from run eco-01 (``make eco-power``). At the typical corner
+(1.20 V, 25 C), with the typical parasitics and over one Walsh symbol of the testbench's runs on
+the final netlist, the standard cells draw 25.76 mW at full load, 3.24 mW at idle (12.6%, limit
+15%) and 8.93 mW with 128 finger slots active (34.6%, limit 40%). 99.0% of the 7,767 flops are
+behind clock gates (limit 90%). The SRAMs draw 0.41 mW at full load. The split below is in mW.
 
 .. list-table::
    :header-rows: 1

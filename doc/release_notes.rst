@@ -1,0 +1,121 @@
+========================
+Limpet-WDM Release Notes
+========================
+
+Limpet-WDM is released as the hard block ``limpet_wdm`` on IHP SG13G2. A release is a commit of
+this repository from which one ``make signoff`` in a fresh clone, with an empty build folder,
+rebuilds the database of a named run and ends with SIGNOFF PASS under the release bars. The run
+records under ``runs/`` give the causes, reports and figures behind each release.
+
+Release 1.0.1
+=============
+
+Release 1.0.1 is commit 7aea186. Its database is run eco-01 (runs/eco-01.rst), the database of
+release 1.0 (run route-05) with a timing ECO of three cells, which closes it on the kit's own
+standard-cell Liberty (revision 0.1.4). The RTL is unchanged, frozen at commit 4505d87, and the
+frozen flow of release 1.0 still rebuilds route-05 before the ECO runs on it. Every figure of this
+release, the timing models included, is timed with revision 0.1.4.
+
+Liberty revisions
+-----------------
+
+Release 1.0 was signed off with sign-off's default corners, which read the standard-cell Liberty
+of the OpenROAD flow scripts' platform (revision 0.1.3). The flow, ``make paths`` and the hand-off
+models read the kit's (revision 0.1.4). At the kit's revision route-05 missed setup at the slow
+corner by 0.027 ns and hold at the fast corner by 0.009 ns (runs/eco-01.rst, section The fault).
+
+The ECO stage of the release 1.0 flow (``flow/eco.tcl``) had not seen these paths. It reads the
+nominal extraction at both corners, without the capacitance factors of 1.12 and 0.88 that
+sign-off's corners apply, and its timing reads the kit's Liberty. It is left as it is, because the
+flow of release 1.0 is frozen. The ECO script of this release (``eco/eco1.tcl``) replaces it. It
+reads the corner-scaled extraction and the kit's Liberty, and its margin of 0.03 ns is set from its
+measured gap to sign-off (runs/eco-01.rst, section Margin). The ECO's sign-off configuration
+(``signoff/limpet_wdm_eco1.toml``) lists the three corners with the kit's Liberty, and the timing
+run at the platform's revision is kept beside it.
+
+ECO
+---
+
+``make eco`` runs ``eco/eco1.tcl`` on the final database of route-05 in the build folder
+``build/limpet_wdm_eco1``. It sizes up one gate of the user table's admission cone
+(``u_user_table._15310_``, ``sg13g2_nor2_1`` to ``sg13g2_nor2_2``) and one buffer of the status
+read path (``place15349``, ``sg13g2_buf_4`` to ``sg13g2_buf_8``), and places one
+``sg13g2_dlygate4sd1_1`` ahead of ``u_regs.addr_seen[6]``, the capturing flop of a ``ctrl_clk`` to
+``clk`` crossing. Nothing else moved. Sign-off's ``[frozen]`` check against route-05 finds 1 cell
+added, 2 resized, 1 moved by one site and 11 nets rerouted, against goals of at most 20 cells of
+each kind and 200 nets. The causes, the repair and the routing are given in runs/eco-01.rst.
+
+Sign-off
+--------
+
+One ``make signoff`` from a fresh clone of commit 7aea186 with an empty build folder rebuilt
+route-05, ran the ECO, built the views and the power runs from the ECO database, and finished in
+71 minutes of wall-clock time. The run of ``signoff/limpet_wdm_eco1.toml`` with the release bars at
+the kit's revision ended with SIGNOFF PASS (31 checks passed, 9 planted faults caught), the timing
+run at the platform's revision passed, and every own check passed. ``lock``, ``rebuilt`` and
+``levels`` are not applicable in the clone, whose folder has no locked limits beside it, and
+``signoff lock`` passes in the checkout.
+
+.. list-table:: Sign-off slack of release 1.0.1 (ns)
+   :header-rows: 1
+
+   * - check
+     - kit's Liberty (0.1.4)
+     - platform's Liberty (0.1.3)
+   * - setup, slow corner
+     - +0.052
+     - +0.236
+   * - hold, fast corner
+     - +0.032
+     - +0.077
+
+Hand-off views
+--------------
+
+``make eco-handoff`` writes the views of the ECO database into ``build/limpet_wdm_eco1/views``.
+Against release 1.0 three things change:
+
+- The constraints are written from the database with every port delay resolved against a named
+  register, so they read in any STA tool without the sign-off tool's helper.
+  ``make check-handoff-sdc`` shows that they give the slacks of the project's SDCs.
+- The Liberty models are compared with flat timing of the routed block at each corner
+  (``make compare-views``).
+- The power reports name the run that made them.
+
+.. list-table:: Views of release 1.0.1
+   :header-rows: 1
+
+   * - view
+     - files
+   * - layout
+     - ``limpet_wdm.gds``
+   * - abstract, with pin antenna areas
+     - ``limpet_wdm.lef``
+   * - netlist, fill cells left out
+     - ``limpet_wdm.v``
+   * - constraints of the functional and scan shift modes, port delays resolved
+     - ``limpet_wdm.func.sdc``, ``limpet_wdm.shift.sdc``
+   * - timing models and parasitics at slow, typical and fast
+     - ``limpet_wdm_{slow,typ,fast}.lib``, ``limpet_wdm_{slow,typ,fast}.spef``
+   * - power at idle, partial and full load
+     - ``power_idle.rpt``, ``power_partial.rpt``, ``power_full.rpt``
+   * - scan chains and shift settings
+     - ``limpet_wdm.scan.csv``
+
+What the chip must provide, and the figures that it needs, are given in the Limpet-WDM
+Integration Notes.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 5b017de, the RTL frozen at commit 4505d87 and the flow that builds run
+route-05 (runs/route-05.rst). Against route-04 it changes the clock tree, the tie cells and the
+hold repair margin. A ``make signoff`` of that commit from a fresh clone ended with SIGNOFF PASS
+under the release bars in 59 minutes.
+
+Its sign-off configuration (``signoff/limpet_wdm.toml``) and its record stay as they were. Sign-off
+read the platform's Liberty (revision 0.1.3) and gave +0.181 ns of setup at the slow corner and
++0.039 ns of hold at the fast corner. At that commit ``make handoff`` collected the views of
+route-05 in ``build/limpet_wdm/views``, with copies of the project's SDCs as the constraints, which
+set the port budgets through the sign-off tool's helper. Its models were not compared arc by arc
+again after those of route-04 (runs/views-route04.rst).
