@@ -39,7 +39,7 @@ COMMON := flow/common.tcl flow/kit.tcl flow/settings.tcl
 .PHONY: all synth floorplan macros pins scan pdn global-place repair detail-place report \
   chains cts cts-repair global-route antennas detail-route fill flow-eco route final gds views \
   scan-description handoff check-lef-antenna check-scan-description \
-  check-final check-tm2 check-final-faults power-sources signoff signoff-record census paths eco \
+  check-final check-tm2 check-final-faults power-sources signoff signoff-record signoff-density signoff-extra-rules census paths eco filled timing-bound \
   synth-lanes check-floorplan check-faults picture route-picture bench function bench-other-lanes early ci clean FORCE
 .DEFAULT_GOAL := all
 FORCE:
@@ -105,21 +105,26 @@ route: $(BUILD)/15_routed.odb
 
 # final database, def and netlist, and the gds streamed from them with the kit's layouts.
 # in an eco's build the eco database is the final one.
-ifndef ECO_BASE
+ifdef FILL_BASE
+include eco/fill.mk
+else ifdef ECO_BASE
+include eco/eco.mk
+else
 final: $(BUILD)/final.odb
 $(STAMPS)/final.hash: FORCE
 	$(call stamp,flow/final.tcl $(COMMON),)
 $(BUILD)/final.odb: $(STAMPS)/final.hash $(BUILD)/17_eco.odb
 	$(call TIMED,final) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
-else
-include eco/eco.mk
 endif
 
+# in the filled layout's build the gds is the eco's with fill
+ifndef FILL_BASE
 gds: $(BUILD)/final.gds
 $(STAMPS)/gds.hash: FORCE
 	$(call stamp,flow/stream_gds.py,)
 $(BUILD)/final.gds: $(STAMPS)/gds.hash $(BUILD)/final.odb
 	$(call TIMED,gds) $(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
+endif
 
 # hand-off views: parasitics and a late and an early timing model for each corner, the
 # abstract with its pin antennas, netlist, constraints with their port delays resolved, gds
@@ -314,9 +319,6 @@ ECO ?= eco1
 ECO_RUN ?= eco-01
 ECO_BUILD := build/$(DESIGN)_$(ECO)
 ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) ECO=$(ECO) RUN=$(ECO_RUN)
-ECO_SIGNOFF := signoff run signoff/$(DESIGN)_$(ECO).toml -D build=$(ECO_BUILD) -D base=$(BUILD)
-# the flow scripts' platform liberty, which release 1.0 was signed off with
-PLATFORM_LIB := $$FLOW_HOME/platforms/ihp-sg13g2/lib
 eco: gds
 	$(ECO_MAKE) gds views
 
@@ -324,11 +326,44 @@ eco: gds
 eco-%: eco
 	$(ECO_MAKE) $*
 
-# the whole sign-off from a clean checkout: the released design rebuilt to gds, the eco on it
-# with its views, the eco's sign-off with the release bars at the kit's liberty revision and its
-# timing at the platform's, and the project's own checks of the eco database, which run beside
-# the first. every part runs even when another fails, and the target fails if any did. the
-# power runs come first, because a planted fault of the sign-off run reads their activity.
+# the filled layout of release 1.0.2: the eco's database and its gds with fill, in a build
+# folder of its own, made the same way
+FILL ?= fill1
+FILL_RUN ?= fill-01
+FILL_BUILD := build/$(DESIGN)_$(FILL)
+FILL_MAKE = $(MAKE) BUILD=$(FILL_BUILD) FILL_BASE=$(ECO_BUILD) RELEASE_BASE=$(BUILD) RUN=$(FILL_RUN)
+FILL_SIGNOFF := signoff run signoff/$(DESIGN)_$(FILL).toml -D build=$(FILL_BUILD) -D eco=$(ECO_BUILD) -D base=$(BUILD)
+# the flow scripts' platform liberty, which release 1.0 was signed off with
+PLATFORM_LIB := $$FLOW_HOME/platforms/ihp-sg13g2/lib
+filled: eco
+	$(FILL_MAKE) gds views
+
+# any later target on the filled layout's build, for example make filled-power
+filled-%: filled
+	$(FILL_MAKE) $*
+
+# the kit's density rules on the filled gds, in a configuration of their own, since they also
+# judge topmetal2, which the block leaves to the chip. the run passes when nothing fails but
+# the rows of signoff/pending.
+DENSITY_SIGNOFF := signoff run signoff/$(DESIGN)_$(FILL)_density.toml -D build=$(FILL_BUILD) -D eco=$(ECO_BUILD) -D base=$(BUILD)
+signoff-density: filled
+	@mkdir -p $(SIGNOFF_OUT)
+	$(DENSITY_SIGNOFF) --only drc -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/density 2>&1 | tee $(SIGNOFF_OUT)/density.log
+	grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_OUT)/density.log && ! grep -q '^FAIL' $(SIGNOFF_OUT)/density.log
+
+# the kit's extra drc rules, which a release run of a block this size leaves out. over half an
+# hour on one core, so outside make signoff.
+signoff-extra-rules: filled
+	@mkdir -p $(SIGNOFF_OUT)
+	$(FILL_SIGNOFF) --only drc -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/extra_rules 2>&1 | tee $(SIGNOFF_OUT)/extra_rules.log
+	grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_OUT)/extra_rules.log && ! grep -q '^FAIL' $(SIGNOFF_OUT)/extra_rules.log
+
+# the whole sign-off from a clean checkout: the released design rebuilt to gds, the eco on it,
+# the fill on the eco's gds with every view built from the filled layout, the release bars at
+# the kit's liberty revision, the timing at the platform's, the density rules, and the
+# project's own checks of the filled layout, which run beside the first. every part runs even
+# when another fails, and the target fails if any did. the power runs come first, because a
+# planted fault of the sign-off run reads their activity.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --release
 OWN_CHECKS := check-floorplan check-final check-tm2 check-final-faults check-lef-antenna \
@@ -340,30 +375,35 @@ signoff:
 	  | tee $(SIGNOFF_OUT)/make_signoff.log
 	$(MAKE) gds
 	$(ECO_MAKE) gds views
-	$(ECO_MAKE) power > $(SIGNOFF_OUT)/power_first.log 2>&1 || true
+	$(FILL_MAKE) gds views
+	$(FILL_MAKE) power > $(SIGNOFF_OUT)/power_first.log 2>&1 || true
 	failed=""; \
 	( for check in $(OWN_CHECKS); do \
-	    $(ECO_MAKE) $$check > $(SIGNOFF_OUT)/own_$$check.log 2>&1 && echo "own check $$check: passed" || echo "own check $$check: FAILED"; \
+	    $(FILL_MAKE) $$check > $(SIGNOFF_OUT)/own_$$check.log 2>&1 && echo "own check $$check: passed" || echo "own check $$check: FAILED"; \
 	  done ) > $(SIGNOFF_OUT)/own_checks.log & \
-	$(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log || true; \
-	$(ECO_SIGNOFF) -D cell_lib=$(PLATFORM_LIB) --only timing -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/platform 2>&1 \
+	$(DENSITY_SIGNOFF) --only drc -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/density > $(SIGNOFF_OUT)/density.log 2>&1 & \
+	$(FILL_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log || true; \
+	$(FILL_SIGNOFF) -D cell_lib=$(PLATFORM_LIB) --only timing -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/platform 2>&1 \
 	  | tee $(SIGNOFF_OUT)/platform.log || true; \
 	wait; \
-	cat $(SIGNOFF_OUT)/own_checks.log; \
+	cat $(SIGNOFF_OUT)/density.log $(SIGNOFF_OUT)/own_checks.log; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log || failed="$$failed signoff"; \
 	{ grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_OUT)/platform.log && ! grep -q '^FAIL' $(SIGNOFF_OUT)/platform.log; } \
 	  || failed="$$failed platform-timing"; \
+	{ grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_OUT)/density.log && ! grep -q '^FAIL' $(SIGNOFF_OUT)/density.log; } \
+	  || failed="$$failed density"; \
 	for check in $$(sed -n 's/^own check \(.*\): FAILED$$/\1/p' $(SIGNOFF_OUT)/own_checks.log); do failed="$$failed $$check"; done; \
 	test $$(grep -c '^own check ' $(SIGNOFF_OUT)/own_checks.log) -eq $(words $(OWN_CHECKS)) || failed="$$failed own-checks-incomplete"; \
 	echo "make signoff: ended $$(date -u '+%Y-%m-%d %H:%M:%S')" | tee -a $(SIGNOFF_OUT)/make_signoff.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" | tee -a $(SIGNOFF_OUT)/make_signoff.log; exit 1; fi; \
 	echo "make signoff: the sign-off command and the own checks passed" | tee -a $(SIGNOFF_OUT)/make_signoff.log
 
-# the eco sign-off's record of its main figures (runs/signoff.csv), written and committed after a
-# change that moves them. a release run compares against it, so it is written in a run of its own.
+# the release sign-off's record of its main figures (runs/signoff.csv), written and committed
+# after a change that moves them. a release run compares against it, so it is written in a run
+# of its own.
 RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions,goals,frozen
 signoff-record:
-	$(ECO_SIGNOFF) --only $(RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/record
+	$(FILL_SIGNOFF) --only $(RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/record
 
 # continuous integration
 ci: model-check function all check-floorplan check-faults early bench-other-lanes

@@ -11,9 +11,9 @@ floorplan in the Limpet-WDM Specification.
 Hand-off views
 ==============
 
-``make eco`` writes the views of the ECO database into ``build/limpet_wdm_eco1/views``, and
-``make eco-handoff`` adds the three reports of ``make power`` and fails unless the folder then holds
-exactly these files.
+``make filled`` writes the views of the filled layout into ``build/limpet_wdm_fill1/views``, and
+``make filled-handoff`` adds the three reports of ``make power`` and fails unless the folder then
+holds exactly these files.
 
 .. list-table::
    :header-rows: 1
@@ -21,22 +21,29 @@ exactly these files.
    * - file
      - contents
    * - ``limpet_wdm.gds``
-     - layout with the kit's cell and SRAM layouts merged
+     - layout with the kit's cell and SRAM layouts merged, and fill on Activ, GatPoly, Metal1 to
+       Metal5 and TopMetal1
    * - ``limpet_wdm.lef``
      - abstract, with obstructions over every layer that the block occupies and the antenna areas
        of every signal pin
    * - ``limpet_wdm.v``
      - netlist, fill cells left out
-   * - ``limpet_wdm_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models with the routed clock tree, one corner each
+   * - ``limpet_wdm_slow_late.lib``, ``_typ_late.lib``, ``_fast_late.lib``
+     - late timing models with the routed clock tree, one corner each, for setup
+   * - ``limpet_wdm_slow_early.lib``, ``_typ_early.lib``, ``_fast_early.lib``
+     - early timing models of the same corners, for hold
    * - ``limpet_wdm_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - parasitics of each corner
+     - parasitics of each corner, without the fill
    * - ``limpet_wdm.func.sdc``, ``limpet_wdm.shift.sdc``
      - constraints of the functional and scan shift modes, with every port delay resolved
    * - ``limpet_wdm.scan.csv``
      - scan chains and shift settings
    * - ``power_full.rpt``, ``power_idle.rpt``, ``power_partial.rpt``
      - power at the three loads
+
+The database of the filled layout is that of run eco-01 in every cell, wire and via, so every
+view but the GDS is the same as in release 1.0.1, apart from the early models and the names of the
+late ones.
 
 The parasitics are extracted with the kit's OpenRCX pattern rules, as sign-off extracts them.
 The slow and fast corners take the maximum and minimum capacitance by scaling that extraction in
@@ -59,8 +66,8 @@ corner. For run eco-01 the three files equal sign-off's, apart from the date lin
      - 0.88 PF
      - 464.728
 
-Each timing model is written from its own corner's SPEF and the functional constraints, in a
-session that has only that corner loaded, so the fast model never carries slow delays. The models
+Each pair of timing models is written from its own corner's SPEF and the functional constraints,
+in a session that has only that corner loaded, so the fast models never carry slow delays. The models
 are nominal. They hold no on-chip variation derate and no clock uncertainty, and the constraints'
 driving cells are left out, so the chip times its own drivers into the block's pins and applies
 its own derates to the models' arcs. Clock insertion counts from an ideal edge at ``clk`` and
@@ -71,14 +78,33 @@ An output pin's capacitance in a model is
 the block's own load on that net, and its delay table is indexed by the whole load, so the chip's
 timer must add the pin's capacitance to the load it sees, as OpenSTA does. The models are timed with the kit's Liberty revision 0.1.4, as is sign-off of release 1.0.1.
 
-``make compare-views`` times each model in a wrapper and the flat routed block at the same corner
-with the same plain constraints and no derates. Every setup, hold and late clock-to-output arc of
-the models of eco-01 agrees with the flat block within 0.8 ps (runs/eco-01.rst). A model's early
-clock-to-output arc equals its late one, because the model writer keeps one arc, so at the chip the
-models read hold on the block's outputs too optimistically: the flat block's earliest outputs come
-up to 219 ps sooner at slow, 139 ps typical and 102 ps fast (``s_axi_arready``), and 128, 94 and
-69 ps sooner on ``sm_valid``. The chip should time hold at the block's outputs from the netlist and
-SPEF, or allow that margin.
+A chip timer reads the late model of a corner as the maximum library and the early model as the
+minimum library of that corner, for example in OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -max limpet_wdm_slow_late.lib
+   read_liberty -corner slow -min limpet_wdm_slow_early.lib
+
+Setup then takes the late arcs and hold the early ones. The two models differ only in their
+clock-to-output arcs. The late model takes each of them from the latest path to the output and the
+early model from the earliest one, measured on the flat block in the same session. The setup and
+hold arcs of the inputs and the clock tree paths are the same in both. Each early arc is the late
+table moved by one constant for its pin and edge, measured at the constraints' 10 fF load. At
+other loads the early arc carries the late path's slope and output slew.
+
+``make compare-views`` times the two models of each corner in a wrapper, read as maximum and
+minimum library as above, and the flat routed block at the same corner with the same plain
+constraints and no derates. Every setup, hold, late clock-to-output and early clock-to-output arc
+of the models of eco-01 agrees with the flat block within 0.8 ps, against a tolerance of 2 ps.
+The planted faults, a setup arc of ``dsp_valid`` and an early arc of ``sm_valid`` each moved by
+0.2 ns, fail the comparison at exactly those rows.
+
+Release 1.0.1 handed over one model per corner, whose early clock-to-output arcs were its late
+ones. A chip that timed hold on the block's outputs from those models read them too late by up to
+219 ps at slow, 139 ps typical and 102 ps fast (``s_axi_arready``), and by 128, 94 and 69 ps on
+``sm_valid`` (eco-01). The early models of release 1.0.2 remove that error, so a chip that timed
+release 1.0.1 should time its hold paths from the block's outputs again.
 
 Outline and pins
 ================

@@ -1,0 +1,49 @@
+# the filled layout's build folder, made by a make of its own with BUILD set to that folder,
+# FILL_BASE to the eco's build and RELEASE_BASE to the flow's. the database, def and netlist
+# are the eco's, unchanged, and only the gds gains fill, so the views, power and checks of the
+# main makefile run on it unchanged.
+
+final: $(BUILD)/final.odb
+$(BUILD)/final.odb: $(FILL_BASE)/final.odb
+	@mkdir -p $(@D)
+	cp $(FILL_BASE)/final.odb $(FILL_BASE)/final.def $(FILL_BASE)/final.v $(@D)/
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;
+$(BUILD)/scan_chains.rpt: $(FILL_BASE)/scan_chains.rpt
+	cp $< $@
+
+# wires that the fill keeps clear of, from the eco's timing with its own parasitics
+$(STAMPS)/fill_keepout.hash: FORCE
+	$(call stamp,eco/fill_keepout.tcl $(COMMON) $(FUNC_SDC) $(FILL_BASE)/final.odb $(FILL_BASE)/views/limpet_wdm_slow.spef $(FILL_BASE)/views/limpet_wdm_fast.spef,)
+$(BUILD)/fill_keepout.txt.gz: $(STAMPS)/fill_keepout.hash
+	@mkdir -p $(LOGS)
+	KEEPOUT_ODB=$(FILL_BASE)/final.odb KEEPOUT_VIEWS=$(FILL_BASE)/views KEEPOUT_SHAPES=$@ \
+	  $(OPENROAD) eco/fill_keepout.tcl > $(LOGS)/fill_keepout.log 2>&1 || { rm -f $@; tail -5 $(LOGS)/fill_keepout.log; exit 1; }
+	grep '^keep-out:' $(LOGS)/fill_keepout.log
+
+# fill in the top cell of the eco's gds, the rectangles for the timing bound, and the density
+# of each layer before and after
+gds: $(BUILD)/final.gds
+$(STAMPS)/fill.hash: FORCE
+	$(call stamp,eco/fill.py $(FILL_BASE)/final.gds,)
+$(BUILD)/final.gds: $(STAMPS)/fill.hash $(BUILD)/final.odb $(BUILD)/fill_keepout.txt.gz
+	@mkdir -p $(LOGS)
+	$(call TIMED,fill) $(PYTHON_EXE) eco/fill.py $(FILL_BASE)/final.gds $@ $(BUILD)/fill_shapes.txt.gz $(BUILD)/fill.rpt \
+	  $(BUILD)/fill_keepout.txt.gz > $(LOGS)/fill.log 2>&1 || { rm -f $@; tail -5 $(LOGS)/fill.log; exit 1; }
+	cat $(BUILD)/fill.rpt
+$(BUILD)/fill_shapes.txt.gz $(BUILD)/fill.rpt: $(BUILD)/final.gds ;
+
+# the floorplan check and the no-tree fault read the flow's early stages
+CHECK_ODB := $(BUILD)/final.odb
+FLOORPLAN_ODB := $(RELEASE_BASE)/2_floorplan.odb
+PLACED_ODB := $(RELEASE_BASE)/9_placed.odb
+CENSUS_STAGES := final
+
+# timing with every fill shape taken as grounded metal, against the eco's database without it
+$(STAMPS)/fill_timing.hash: FORCE $(BUILD)/fill_shapes.txt.gz
+	$(call stamp,eco/fill_timing.tcl flow/extract.tcl $(COMMON) $(FUNC_SDC) $(FILL_BASE)/final.odb $(BUILD)/fill_shapes.txt.gz,)
+$(BUILD)/fill_timing/fill_timing.rpt: $(STAMPS)/fill_timing.hash
+	@mkdir -p $(LOGS)
+	FILL_ODB=$(FILL_BASE)/final.odb FILL_SHAPES=$(BUILD)/fill_shapes.txt.gz FILL_DIR=$(@D) $(call TIMED,fill_timing) \
+	  $(OPENROAD) eco/fill_timing.tcl > $(LOGS)/fill_timing.log 2>&1 || { tail -20 $(LOGS)/fill_timing.log; exit 1; }
+	tail -2 $@
+timing-bound: $(BUILD)/fill_timing/fill_timing.rpt
