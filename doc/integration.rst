@@ -4,8 +4,10 @@ Limpet-WDM Integration Notes
 
 ``limpet_wdm`` is handed to chip integration as a hard block with its views for the slow, typical
 and fast corners. The chip carries three instances, one per carrier, and each is the same layout.
-The figures below are from run eco-01 (release 1.0.1), the release database, timed with the kit's
-standard-cell Liberty (revision 0.1.4), unless another run is named. The behaviour at the ports is given in the Limpet-WDM Interface, and the clocks, resets and
+The release is run fill-01 (release 1.0.2), the database of run eco-01 with fill. The figures
+below are timed with the kit's standard-cell Liberty (revision 0.1.4) and name the run that made
+them. Timing, power and drop of fill-01 are those of eco-01, because the extraction passes over
+fill. The behaviour at the ports is given in the Limpet-WDM Interface, and the clocks, resets and
 floorplan in the Limpet-WDM Specification.
 
 Hand-off views
@@ -41,9 +43,9 @@ holds exactly these files.
    * - ``power_full.rpt``, ``power_idle.rpt``, ``power_partial.rpt``
      - power at the three loads
 
-The database of the filled layout is that of run eco-01 in every cell, wire and via, so every
-view but the GDS is the same as in release 1.0.1, apart from the early models and the names of the
-late ones.
+The database of the filled layout is that of run eco-01 in every cell, wire and via, with the
+metal fill added as fill objects, so every view but the GDS is the same as in release 1.0.1, apart
+from the early models and the names of the late ones.
 
 The parasitics are extracted with the kit's OpenRCX pattern rules, as sign-off extracts them.
 The slow and fast corners take the maximum and minimum capacitance by scaling that extraction in
@@ -76,7 +78,8 @@ figures under Clocks by the delay of the constraints' ``sg13g2_buf_2`` on the cl
 at slow, 0.14 ns typical and 0.08 ns fast in eco-01 (0.04, 0.02 and 0.01 ns on ``ctrl_clk``).
 An output pin's capacitance in a model is
 the block's own load on that net, and its delay table is indexed by the whole load, so the chip's
-timer must add the pin's capacitance to the load it sees, as OpenSTA does. The models are timed with the kit's Liberty revision 0.1.4, as is sign-off of release 1.0.1.
+timer must add the pin's capacitance to the load it sees, as OpenSTA does. The models are timed
+with the kit's Liberty revision 0.1.4, as is sign-off of release 1.0.2.
 
 A chip timer reads the late model of a corner as the maximum library and the early model as the
 minimum library of that corner, for example in OpenSTA:
@@ -96,7 +99,7 @@ other loads the early arc carries the late path's slope and output slew.
 ``make compare-views`` times the two models of each corner in a wrapper, read as maximum and
 minimum library as above, and the flat routed block at the same corner with the same plain
 constraints and no derates. Every setup, hold, late clock-to-output and early clock-to-output arc
-of the models of eco-01 agrees with the flat block within 0.8 ps, against a tolerance of 2 ps.
+of the models of fill-01 agrees with the flat block within 0.8 ps, against a tolerance of 2 ps.
 The planted faults, a setup arc of ``dsp_valid`` and an early arc of ``sm_valid`` each moved by
 0.2 ns, fail the comparison at exactly those rows.
 
@@ -141,6 +144,25 @@ the net. ``test_mode`` also states the 32.2464 um\ :sup:`2` of its 16 diodes ins
 block's own wire on these nets is not stated, so the chip's check weighs only the chip's metal
 against the stated gate area, and the chip's antenna repair must protect its long nets into the
 inputs. ``make check-lef-antenna`` checks that every signal pin of the abstract states its area.
+
+Fill
+====
+
+The block carries its own fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 inside its
+outline, and every one of those layers meets the kit's global and window density rules over the
+block (run fill-01). The fill stays 2 um inside the outline. The block draws nothing on TopMetal2.
+
+The chip must not add fill of its own on any layer below TopMetal2 inside the block's outline,
+and the abstract's obstructions keep its tools out. The chip's TopMetal2 straps and its TopMetal2
+fill over the block are the chip's, and the kit's TopMetal2 density rules are met by the chip
+over the die, since the block alone reads 0% there. The chip's fill on TopMetal2 keeps clear of
+the TopMetal1 supply straps' vias as its own rules require, and adds to no signal of the block,
+because the block routes no signal above Metal5.
+
+The parasitics and models in the hand-off leave the fill out, as sign-off's extraction does.
+Taken as grounded metal, which overstates floating fill, the fill adds 0.61 fF to a signal net on
+average and leaves the block's own paths at +0.010 ns of setup and +0.038 ns of hold (fill-01,
+runs/fill-01.rst). The models' port arcs were not timed with fill.
 
 Supplies
 ========

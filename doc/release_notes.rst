@@ -7,6 +7,59 @@ this repository from which one ``make signoff`` in a fresh clone, with an empty 
 rebuilds the database of a named run and ends with SIGNOFF PASS under the release bars. The run
 records under ``runs/`` give the causes, reports and figures behind each release.
 
+Release 1.0.2
+=============
+
+Release 1.0.2 is the layout of run fill-01 (runs/fill-01.rst). It is the layout of release 1.0.1
+(run eco-01) with fill, and no cell, wire or via of eco-01 moved. The RTL is frozen at commit
+4505d87, the flow of release 1.0 still rebuilds route-05, and ``eco/eco1.tcl`` still rebuilds
+eco-01 on it.
+
+Fill
+----
+
+``make filled`` runs ``eco/fill.py`` on eco-01's GDS in the build folder
+``build/limpet_wdm_fill1``. It adds fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 in the
+design's top cell, designed from the kit's fill and density rules, clear of the SRAMs' own layers,
+the cells' device layers, the supply straps and, by a wider gap, the clock nets and the nets of the
+paths nearest their setup limit. ``eco/fill_db.tcl`` adds the metal fill to eco-01's database as
+fill objects. Every layer that the block draws then meets the kit's density rules, globally and in
+every 800 um window (``make signoff-density``). The kit's density deck also judges TopMetal2, which
+the block leaves to the chip, and that one rule stands in ``signoff/pending``.
+
+The fill, taken as grounded metal, leaves setup at +0.010 ns and hold at +0.038 ns
+(``make filled-timing-bound``). Sign-off times the database without it, since its extraction passes
+over fill, and reads eco-01's slacks.
+
+Extra rules
+-----------
+
+A release run of a block of this size leaves out the kit's extra DRC rules. They ran once on the
+filled GDS with the sign-off command (``make signoff-extra-rules``, outside ``make signoff``).
+
+Timing models
+-------------
+
+Each corner has a late model (``limpet_wdm_<corner>_late.lib``) and an early model
+(``limpet_wdm_<corner>_early.lib``), which differ in their clock-to-output arcs. The early arcs take
+the flat block's earliest path to each output. Release 1.0.1's single model per corner had the
+late arcs in their place, so a chip that timed hold from it read the block's outputs up to 219 ps
+late at slow, 139 ps typical and 102 ps fast. ``make compare-views`` judges every arc of both
+models, the early clock-to-output arcs included.
+
+Sign-off
+--------
+
+``signoff/limpet_wdm_fill1.toml`` is the release configuration. It shares its corners, modes,
+crossings, allowances and planted faults with the ECO's configuration through
+``signoff/limpet_wdm.common.toml``, and its ``[frozen]`` table holds the database to eco-01's: ports,
+netlist, pins, outline, logic, clock tree, placement, base layers and every via layer, with goals of
+no cell added, removed, resized or moved and no net rerouted but the fill objects, which sign-off
+counts as one net. ``make signoff`` rebuilds route-05,
+eco-01 and the filled layout, builds every view from it, and runs that configuration with
+``--release``, the timing run at the platform's Liberty revision, the density run and the
+project's own checks.
+
 Release 1.0.1
 =============
 

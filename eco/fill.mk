@@ -1,14 +1,10 @@
 # the filled layout's build folder, made by a make of its own with BUILD set to that folder,
-# FILL_BASE to the eco's build and RELEASE_BASE to the flow's. the database, def and netlist
-# are the eco's, unchanged, and only the gds gains fill, so the views, power and checks of the
-# main makefile run on it unchanged.
+# FILL_BASE to the eco's build and RELEASE_BASE to the flow's. the database is the eco's with
+# the metal fill added as fill objects, the netlist is the eco's, and the gds is the eco's with
+# every fill shape, so the views, power and checks of the main makefile run on it unchanged.
 
-final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(FILL_BASE)/final.odb
-	@mkdir -p $(@D)
-	cp $(FILL_BASE)/final.odb $(FILL_BASE)/final.def $(FILL_BASE)/final.v $(@D)/
-$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;
 $(BUILD)/scan_chains.rpt: $(FILL_BASE)/scan_chains.rpt
+	@mkdir -p $(@D)
 	cp $< $@
 
 # wires that the fill keeps clear of, from the eco's timing with its own parasitics
@@ -25,12 +21,24 @@ $(BUILD)/fill_keepout.txt.gz: $(STAMPS)/fill_keepout.hash
 gds: $(BUILD)/final.gds
 $(STAMPS)/fill.hash: FORCE
 	$(call stamp,eco/fill.py $(FILL_BASE)/final.gds,)
-$(BUILD)/final.gds: $(STAMPS)/fill.hash $(BUILD)/final.odb $(BUILD)/fill_keepout.txt.gz
+$(BUILD)/final.gds: $(STAMPS)/fill.hash $(BUILD)/fill_keepout.txt.gz
 	@mkdir -p $(LOGS)
 	$(call TIMED,fill) $(PYTHON_EXE) eco/fill.py $(FILL_BASE)/final.gds $@ $(BUILD)/fill_shapes.txt.gz $(BUILD)/fill.rpt \
 	  $(BUILD)/fill_keepout.txt.gz > $(LOGS)/fill.log 2>&1 || { rm -f $@; tail -5 $(LOGS)/fill.log; exit 1; }
 	cat $(BUILD)/fill.rpt
 $(BUILD)/fill_shapes.txt.gz $(BUILD)/fill.rpt: $(BUILD)/final.gds ;
+
+# the database with the metal fill
+final: $(BUILD)/final.odb
+$(STAMPS)/fill_db.hash: FORCE
+	$(call stamp,eco/fill_db.tcl $(FILL_BASE)/final.odb $(FILL_BASE)/final.v $(BUILD)/fill_shapes.txt.gz,)
+$(BUILD)/final.odb: $(STAMPS)/fill_db.hash $(BUILD)/final.gds
+	@mkdir -p $(LOGS)
+	FILL_START=$(FILL_BASE)/final.odb FILL_SHAPES=$(BUILD)/fill_shapes.txt.gz FILL_DIR=$(BUILD) \
+	  $(call TIMED,fill_db) $(OPENROAD) eco/fill_db.tcl > $(LOGS)/fill_db.log 2>&1 || { rm -f $@; tail -5 $(LOGS)/fill_db.log; exit 1; }
+	grep '^fill:' $(LOGS)/fill_db.log
+	cp $(FILL_BASE)/final.v $(BUILD)/final.v
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;
 
 # the floorplan check and the no-tree fault read the flow's early stages
 CHECK_ODB := $(BUILD)/final.odb

@@ -196,6 +196,19 @@ Routing columns stay empty until a run reaches global routing.
      - 972,059
      - 52,064
      - `eco-01`_
+   * - fill-01
+     - COMMIT, on the layout of eco-01
+     - 2
+     - fill, GDS, views and the whole sign-off with the release bars, density run and extra
+       rules: RESULT
+     - +0.052 (sign-off), +0.010 with the fill as grounded metal
+     - 0
+     - +0.032 (sign-off, fast), +0.038 with the fill as grounded metal
+     - 0
+     - 0 (the kit's deck and its extra rules), density met but on TopMetal2, which is the chip's
+     - 972,059
+     - 52,064
+     - `fill-01`_
 
 Figures marked sign-off up to route-05 read the Liberty of the OpenROAD flow scripts' platform
 (revision 0.1.3), as release 1.0's sign-off did. The flow's own figures, and every figure of
@@ -203,11 +216,13 @@ eco-01 unless marked, read the kit's (revision 0.1.4).
 
 The hand-off views written from route-04, and their comparison with sign-off, are recorded in
 `views of route-04`_. The release views of route-05 were not compared arc by arc again. Those of
-eco-01 are compared with flat timing at each corner by ``make compare-views`` (`eco-01`_).
+eco-01 are compared with flat timing at each corner by ``make compare-views`` (`eco-01`_), and
+the late and early models of fill-01 likewise (`fill-01`_).
 
 .. _route-04: route-04.rst
 .. _route-05: route-05.rst
 .. _eco-01: eco-01.rst
+.. _fill-01: fill-01.rst
 .. _views of route-04: views-route04.rst
 .. _place-01 and place-02: place-01-02.rst
 .. _route-01: route-01.rst

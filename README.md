@@ -19,9 +19,10 @@ gap, and the user table and registers toward the west end, where the AXI pins ar
 
 ## Targets and results
 
-Every measured figure is from run eco-01, timed with the kit's Liberty revision 0.1.4 and judged by
-the whole sign-off of `signoff/limpet_wdm_eco1.toml` and the project's own checks, unless the row
-names another run. runs/runs.rst holds the table of runs.
+Every measured figure is from run fill-01, timed with the kit's Liberty revision 0.1.4 and judged
+by the whole sign-off of `signoff/limpet_wdm_fill1.toml` and the project's own checks, unless the
+row names another run. The timing and power of fill-01 are those of eco-01, whose database it keeps,
+since the extraction passes over fill. runs/runs.rst holds the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,13 +41,17 @@ names another run. runs/runs.rst holds the table of runs.
 | clock-pin slew at the typical corner | at most 150 ps | 76.7 ps | eco-01 |
 | clock tree of clk (goals of this project, not of the specification) | skew at most 0.42 ns at the slow corner, SRAM pins 0.4 to 0.6 ns ahead, fanout at most 8 | skew 0.546 ns and SRAM pins 0.476 to 0.677 ns ahead, both missed (runs/route-05.rst), fanout at most 8 met | `make check-final`, eco-01 |
 | change against release 1.0 (goals of the ECO) | at most 20 cells added, resized or moved, 200 nets rerouted | 1 added, 2 resized, 1 moved, 11 nets rerouted | eco-01 |
-| DRC (the kit's deck), LVS, routing, antennas, grid | clean | clean (the kit's extra DRC rules and its density rules were not run) | eco-01 |
+| change against release 1.0.1 (goals of the fill) | no cell added, removed, resized or moved, no net rerouted but the fill objects, which sign-off counts as one | none, and fill the only change on each metal layer | fill-01 |
+| DRC (the kit's deck), LVS, routing, antennas, grid | clean | clean on the filled GDS | fill-01 |
+| the kit's extra DRC rules | clean | clean, in a run of their own (`make signoff-extra-rules`) | fill-01 |
+| the kit's density rules, on the layers that the block draws | global and 800 um window limits | met: Activ 37.43%, GatPoly 23.02%, Metal1 43.67%, Metal2 38.82%, Metal3 39.95%, Metal4 42.89%, Metal5 47.86%, TopMetal1 29.19%, every window within its limits (TopMetal2 is the chip's, under Open items) | `make signoff-density`, fill-01 |
+| timing with the fill as grounded metal (a bound, not sign-off) | WNS >= 0 | setup +0.010 ns, hold +0.038 ns (fast) and +0.175 ns (slow) | `make filled-timing-bound`, fill-01 |
 | stricter antenna deck of the sign-off tool's notes | ratio at most 200 (up to 220 may stand) | one net at 200.28 (`scan_in_buffered_6`), under Open items | `make antenna-strict`, eco-01 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 drawn | `make check-tm2`, eco-01 |
 | scan | full scan, shift at 20 MHz | 15 chains of 508 to 509 flops on clk and one of 134 on ctrl_clk shift through the final netlist | `make scan-shift`, eco-01 |
 | no unknown control output after reset | four-state simulation | none in 601 cycles after the minimum reset | `make reset-x`, eco-01 |
 | hand-off constraints against the project's | same slacks | within 4.6 ps at every mode and corner (tolerance 20 ps) | `make check-handoff-sdc`, eco-01 |
-| Liberty models against flat timing | same arcs | within 0.8 ps on every setup, hold and late clock-to-output arc (tolerance 2 ps) | `make compare-views`, eco-01 |
+| late and early Liberty models against flat timing | same arcs | within 0.8 ps on every setup, hold, late and early clock-to-output arc (tolerance 2 ps) | `make compare-views`, fill-01 |
 | coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | eco-01 |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | eco-01 |
 | the other lane count | LANES 4 elaborates and passes the bench | 12 runs pass, 16 cycles per finger, latency 38 of 44 | `make bench-other-lanes` |
@@ -58,14 +63,17 @@ and computes the ratios from its three runs.
 
 ## Release
 
-Release 1.0.1 is commit 7aea186, and its database is run eco-01 (runs/eco-01.rst). That is the
-database of release 1.0 (run route-05, runs/route-05.rst) with three cells changed by a timing ECO,
-which closes it on the kit's standard-cell Liberty (revision 0.1.4). The RTL is frozen at commit
-4505d87. One `make signoff` from a fresh clone with an empty build folder ends with SIGNOFF PASS for
-`signoff/limpet_wdm_eco1.toml` under the release bars. `make eco-handoff` writes the hand-off views
-into `build/limpet_wdm_eco1/views`, and the Limpet-WDM Integration Notes give what the chip must
-provide. Each release, what it signed off and what changed against the one before are given in the
-Limpet-WDM Release Notes.
+Release 1.0.2 is the layout of run fill-01 (runs/fill-01.rst): the database of release 1.0.1 (run
+eco-01, runs/eco-01.rst) with fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 inside its
+outline, and nothing moved. Every layer that the block draws meets the kit's density rules, the
+kit's extra DRC rules pass on the filled GDS, and the fill, taken as grounded metal, leaves setup
++0.010 ns and hold +0.038 ns. Each corner now has a late and an early timing model, for setup and
+for hold. The RTL is frozen at commit 4505d87, and `make` still rebuilds route-05 and `make eco`
+eco-01. One `make signoff` from a fresh clone with an empty build folder ends with SIGNOFF PASS for
+`signoff/limpet_wdm_fill1.toml` under the release bars. `make filled-handoff` writes the hand-off
+views into `build/limpet_wdm_fill1/views`, and the Limpet-WDM Integration Notes give what the chip
+must provide. Each release, what it signed off and what changed against the one before are given
+in the Limpet-WDM Release Notes.
 
 ## Open items
 
@@ -78,10 +86,14 @@ Limpet-WDM Release Notes.
   and `eco/eco1.tcl` replaces it (Limpet-WDM Release Notes, section Liberty revisions).
 - The ECO session reads the functional SDC with `scan_en` released and not the shift SDC, because
   the sign-off tool's SDC helper can't be read twice in one session. Shift is judged by sign-off.
-- The models' early clock-to-output arcs equal their late ones, so they read hold on the block's
-  outputs optimistically by up to 219 ps at slow, 139 ps typical and 102 ps fast (`s_axi_arready`).
-  `make compare-views` lists these rows without judging them, and the netlist and SPEF give the
-  flat early arcs (Limpet-WDM Integration Notes, section Hand-off views).
+- The kit's density deck also holds TopMetal2 to 25%, which the block leaves to the chip and
+  does not draw (0.00%). The density configuration fails that rule alone, and it stands in
+  `signoff/pending` as a case that the sign-off tool cannot serve for a block.
+- Sign-off's extraction passes over the fill, so sign-off times fill-01 as eco-01. The timing
+  bound takes every fill shape as grounded metal, which overstates floating fill, and covers the
+  functional mode at slow and fast only. The hand-off SPEF holds no fill either.
+- The fill keeps clear of the nets that eco-01's own timing finds near their limit. A later change
+  of the database must run the fill again from its keep-out.
 - The stricter antenna deck finds `scan_in_buffered_6`, the scan input of chain 6 with 284 um of
   Metal2, at a ratio of 200.28 against 200. It is within the 220 that may stand and was left.
   Route-05's GDS was not run through that deck (runs/eco-01.rst).
@@ -109,12 +121,15 @@ in its place.
     make                    # RTL to the placed database in build/limpet_wdm
     make gds                # scan chains, clock trees, routing, antennas, fill, ECO and the GDS
     make eco                # release 1.0.1's ECO on that database, its GDS and views
+    make filled             # release 1.0.2: fill on the ECO's layout, its GDS, database and views
     make views              # LEF, Liberty and SPEF for each corner, netlist, SDC, GDS, scan chains
     make handoff            # the views and the three power reports in one folder
     make signoff            # rebuild, the ECO, its release sign-off and the project's own checks
-    make signoff-record     # the ECO sign-off's record of figures, after a change that moves them
+    make signoff-record     # the release sign-off's record of figures, after a change that moves them
+    make signoff-density    # the kit's density rules on the filled GDS
+    make signoff-extra-rules  # the kit's extra DRC rules on the filled GDS (outside CI, 40 minutes)
     make check-handoff-sdc  # the written constraints against the project's, every mode and corner
-    make compare-views      # the Liberty models against flat timing at each corner
+    make compare-views      # the late and early Liberty models against flat timing at each corner
     make antenna-strict     # the stricter antenna deck on the GDS (outside CI, 10 minutes)
     make power              # power reports at idle, partial and full load, and the ratios
     make scan-shift         # shift through every scan chain of the final netlist
@@ -129,7 +144,8 @@ in its place.
     make model-check        # the reference model against the hand-worked cases
     make ci                 # the test command: what continuous integration runs
 
-The targets from `make views` on act on the release 1.0 build, and with the prefix `eco-` on the
-ECO's build (`make eco-power`, `make eco-check-final`, `make eco-antenna-strict`). `build/` is a
+The targets from `make views` on act on the release 1.0 build, with the prefix `eco-` on the
+ECO's build (`make eco-power`, `make eco-antenna-strict`) and with the prefix `filled-` on the
+filled layout's (`make filled-handoff`, `make filled-timing-bound`). `build/` is a
 link to a folder outside the checkout. Stages rerun when the content of their inputs changes. The
 physical stages run at eight threads (`THREADS`), at which they repeat exactly.
