@@ -191,3 +191,29 @@ worst setup endpoint stays ``u_user_table.g_entry[55].entry_arrivals[0]``, which
 mostly in the skew between the launching and capturing branches of the tree and in the nets of
 its cone that lie off the keep-out's paths. Hold gains, since the data paths slow down more than
 the clocks. The shift mode and the typical corner were not timed with fill.
+
+Extra rules
+-----------
+
+A release run of a block over 10,000 cells leaves out the kit's extra DRC rules. They ran once on
+the filled GDS with the sign-off command, without the release bars (``make signoff-extra-rules``,
+36 minutes on four workers)::
+
+  PASS  drc          3 of 3 items passed, 2166 s
+
+On the first fill the same run had failed on the fill's own width and space rules (see The fill),
+and on eco-01's GDS without fill it had passed in 2075 s.
+
+Hand-off views and own checks
+-----------------------------
+
+Every view is built from the filled layout in ``build/limpet_wdm_fill1/views``. The GDS is the
+filled one, the database holds the metal fill as fill objects, and the netlist, abstract,
+parasitics and constraints equal eco-01's, since the extraction and the abstract writer pass over
+fill. All 15 own checks passed on the filled layout. ``make check-handoff-sdc`` found the written
+constraints within 4.6 ps of the project's at every mode and corner, and ``make compare-views``
+found the late and early models within 0.8 ps of the flat block on all 1,048 judged rows of each
+corner, with both planted faults caught at their own rows::
+
+  pass slow: largest difference 0.8 ps at s_axi_rdata[27] clock to output min rise, tolerance 2.0 ps, 1048 rows judged
+  note slow: the early clock to output arcs come up to 219.1 ps before the late ones (s_axi_arready fall)

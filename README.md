@@ -70,10 +70,14 @@ kit's extra DRC rules pass on the filled GDS, and the fill, taken as grounded me
 +0.010 ns and hold +0.038 ns. Each corner now has a late and an early timing model, for setup and
 for hold. The RTL is frozen at commit 4505d87, and `make` still rebuilds route-05 and `make eco`
 eco-01. One `make signoff` from a fresh clone with an empty build folder ends with SIGNOFF PASS for
-`signoff/limpet_wdm_fill1.toml` under the release bars. `make filled-handoff` writes the hand-off
-views into `build/limpet_wdm_fill1/views`, and the Limpet-WDM Integration Notes give what the chip
-must provide. Each release, what it signed off and what changed against the one before are given
-in the Limpet-WDM Release Notes.
+`signoff/limpet_wdm_fill1.toml` under the release bars. That configuration judges every check but
+the kit's density rules and its extra DRC rules. `signoff/limpet_wdm_fill1_density.toml` adds the
+density rules and runs with `--only drc` inside `make signoff`, and the extra rules run once with
+the release configuration without the release bars (`make signoff-extra-rules`).
+`signoff/limpet_wdm.toml` and `signoff/limpet_wdm_eco1.toml` stay as the configurations of releases
+1.0 and 1.0.1. `make filled-handoff` writes the hand-off views into `build/limpet_wdm_fill1/views`,
+and the Limpet-WDM Integration Notes give what the chip must provide. Each release, what it signed
+off and what changed against the one before are given in the Limpet-WDM Release Notes.
 
 ## Open items
 
