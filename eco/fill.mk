@@ -17,8 +17,9 @@ $(BUILD)/fill_keepout.txt.gz: $(STAMPS)/fill_keepout.hash
 	grep '^keep-out:' $(LOGS)/fill_keepout.log
 
 # fill in the top cell of the eco's gds, the rectangles for the timing bound, and the density
-# of each layer before and after
-gds: $(BUILD)/final.gds
+# of each layer before and after. the scan chains come along, because a planted fault of the
+# sign-off run reads them before any own check has asked for them.
+gds: $(BUILD)/final.gds $(BUILD)/scan_chains.rpt
 $(STAMPS)/fill.hash: FORCE
 	$(call stamp,eco/fill.py $(FILL_BASE)/final.gds,)
 $(BUILD)/final.gds: $(STAMPS)/fill.hash $(BUILD)/fill_keepout.txt.gz

@@ -1,6 +1,6 @@
-==========================================
+=================================
 fill-01: fill of the ECO's layout
-==========================================
+=================================
 
 fill-01 is the layout of release 1.0.2. It is the layout of eco-01, unchanged in every cell,
 wire and via, with fill added by ``eco/fill.py`` to its GDS (``make filled``, build folder
@@ -23,7 +23,7 @@ The fault
 The GDS of eco-01 carried no fill. The block's abstract obstructs every layer that it occupies, so
 the chip's fill cannot enter its outline, and the kit's density rules apply over the block as over
 the rest of the die. Counted as the kit's density deck counts them (the drawing purpose and fill),
-six layers of eco-01 were under their global minimum:
+seven layers of eco-01 were under their global minimum:
 
 .. list-table:: Global density of eco-01 (``eco/fill.py``, the kit's density deck's counting)
    :header-rows: 1
