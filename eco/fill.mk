@@ -3,7 +3,8 @@
 # the metal fill added as fill objects, the netlist is the eco's, and the gds is the eco's with
 # every fill shape, so the views, power and checks of the main makefile run on it unchanged.
 
-$(BUILD)/scan_chains.rpt: $(FILL_BASE)/scan_chains.rpt
+# scan chains keep their order through the eco and the fill, so they are the flow's
+$(BUILD)/scan_chains.rpt: $(RELEASE_BASE)/scan_chains.rpt
 	@mkdir -p $(@D)
 	cp $< $@
 
