@@ -10,9 +10,9 @@ records under ``runs/`` give the causes, reports and figures behind each release
 Release 1.0.2
 =============
 
-Release 1.0.2 is the layout of run fill-01 (runs/fill-01.rst). It is the layout of release 1.0.1
-(run eco-01) with fill, and no cell, wire or via of eco-01 moved. The RTL is frozen at commit
-4505d87, the flow of release 1.0 still rebuilds route-05, and ``eco/eco1.tcl`` still rebuilds
+Release 1.0.2 is commit f90dbdf, the layout of run fill-01 (runs/fill-01.rst). It is the layout of
+release 1.0.1 (run eco-01) with fill, and no cell, wire or via of eco-01 moved. The RTL is frozen at
+commit 4505d87, the flow of release 1.0 still rebuilds route-05, and ``eco/eco1.tcl`` still rebuilds
 eco-01 on it.
 
 Fill
@@ -58,7 +58,12 @@ no cell added, removed, resized or moved and no net rerouted but the fill object
 counts as one net. ``make signoff`` rebuilds route-05,
 eco-01 and the filled layout, builds every view from it, and runs that configuration with
 ``--release``, the timing run at the platform's Liberty revision, the density run and the
-project's own checks.
+project's own checks. At commit f90dbdf it ended with SIGNOFF PASS (31 checks passed, 9 planted
+faults caught), the platform's revision passed its timing (setup +0.236 ns, hold +0.077 ns), the
+density run was open on TopMetal2 alone, and all 15 own checks passed. That run was the second in
+the clone of a fresh-clone run of commit af17e67, which failed for a scan-chain file that the
+filled build did not copy. Only that copy was made in the second run (runs/fill-01.rst, section
+Release run).
 
 Release 1.0.1
 =============

@@ -217,3 +217,44 @@ corner, with both planted faults caught at their own rows::
 
   pass slow: largest difference 0.8 ps at s_axi_rdata[27] clock to output min rise, tolerance 2.0 ps, 1048 rows judged
   note slow: the early clock to output arcs come up to 219.1 ps before the late ones (s_axi_arready fall)
+
+Release run
+-----------
+
+The first ``make signoff`` from a fresh clone of commit af17e67 with an empty build folder, at
+eight threads, rebuilt route-05, eco-01 (the same DEF as the checkout's) and the filled layout
+(the same GDS as the checkout's, by KLayout's layout comparison, and the same fill shapes), and
+ended after 100 minutes (10:11 to 11:51) with one failure of its own making. The release
+configuration failed ``faults``, because its planted scan-chain fault found no
+``build/limpet_wdm_fill1/scan_chains.rpt``, and the own checks ``scan-shift`` and
+``check-netlist-faults`` failed for the same file, which the ECO's build makes only on demand::
+
+  ERROR faults       8 of 9 items passed, 128 s
+        error scan_chain_short: the command fails without the fault: ...
+  SIGNOFF FAIL limpet_wdm_fill1 (not signed off): 30 passed; failed: faults; not applicable: lock, rebuilt, levels
+
+Commits a8d1447 and f90dbdf make the filled layout's ``gds`` target copy the scan chains from the
+flow's build. ``make signoff`` then ran again in the same clone at commit f90dbdf, with the
+sign-off folder moved aside. Every stage was up to date by its content stamps, and only the copy
+of the scan chains was made. It ended in 23 minutes (11:51 to 12:14)::
+
+  SIGNOFF PASS limpet_wdm_fill1: 31 passed; not applicable: lock, rebuilt, levels
+  SIGNOFF PARTIAL limpet_wdm_fill1 (not signed off): 8 passed; not run: lock, design, bench, ...
+  OPEN  drc          3 of 4 items passed, 704 s
+  SIGNOFF PARTIAL limpet_wdm_fill1_density (not signed off): 0 passed; open: drc; not run: ...
+  make signoff: the sign-off command and the own checks passed
+
+The second line is the timing run at the platform's Liberty revision (setup +0.236 ns, hold
++0.077 ns), the third and fourth the density run, whose one open item is TopMetal2. All 9 planted
+faults were caught, ``record`` passed against the rows written by ``make signoff-record``, and all
+15 own checks passed. Sign-off's slacks at the kit's revision are eco-01's: setup +0.052 ns, hold
++0.032 ns at fast and +0.125 ns at slow. ``lock`` is not applicable in the clone, whose folder has
+no locked limits beside it, and ``signoff lock`` passes in the checkout. A fresh clone of
+f90dbdf has not been run through ``make signoff`` from an empty build folder.
+
+Not done
+--------
+
+The timing bound covers the functional mode at the slow and fast corners, not shift mode or the
+typical corner. The hand-off parasitics and models hold no fill. The stricter antenna deck of the
+sign-off tool's notes was not run on the filled GDS, whose fill is floating and joins no gate.

@@ -197,10 +197,10 @@ Routing columns stay empty until a run reaches global routing.
      - 52,064
      - `eco-01`_
    * - fill-01
-     - COMMIT, on the layout of eco-01
+     - f90dbdf, on the layout of eco-01
      - 2
-     - fill, GDS, views and the whole sign-off with the release bars, density run and extra
-       rules: RESULT
+     - fill, GDS, views and the whole sign-off with the release bars: SIGNOFF PASS; density run
+       open on TopMetal2 alone, extra rules clean
      - +0.052 (sign-off), +0.010 with the fill as grounded metal
      - 0
      - +0.032 (sign-off, fast), +0.038 with the fill as grounded metal

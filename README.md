@@ -26,7 +26,7 @@ since the extraction passes over fill. runs/runs.rst holds the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks passed and 9 planted faults caught (lock, rebuilt and levels not applicable in the fresh clone, `signoff lock` passes in the checkout) | eco-01 |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks passed and 9 planted faults caught (lock, rebuilt and levels not applicable in the clone, `signoff lock` passes in the checkout) | fill-01 |
 | core clock, slow corner, OCV 5%, 250 ps setup uncertainty, both modes | 8.477 ns, WNS >= 0 | +0.052 ns (+0.236 ns with the platform's Liberty) | eco-01 |
 | hold, slow and fast corners, 50 ps uncertainty | WNS >= 0 | +0.032 ns (fast) and +0.125 ns (slow), +0.077 and +0.226 ns with the platform's Liberty | eco-01 |
 | port budgets | dsp 3.4 ns, sm 3.8 ns, AXI 9.3 ns | met in every mode and corner, port-register skew 0.148 ns (limit 0.5) | eco-01 |
@@ -63,21 +63,32 @@ and computes the ratios from its three runs.
 
 ## Release
 
-Release 1.0.2 is the layout of run fill-01 (runs/fill-01.rst): the database of release 1.0.1 (run
-eco-01, runs/eco-01.rst) with fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 inside its
-outline, and nothing moved. Every layer that the block draws meets the kit's density rules, the
-kit's extra DRC rules pass on the filled GDS, and the fill, taken as grounded metal, leaves setup
-+0.010 ns and hold +0.038 ns. Each corner now has a late and an early timing model, for setup and
-for hold. The RTL is frozen at commit 4505d87, and `make` still rebuilds route-05 and `make eco`
-eco-01. One `make signoff` from a fresh clone with an empty build folder ends with SIGNOFF PASS for
-`signoff/limpet_wdm_fill1.toml` under the release bars. That configuration judges every check but
-the kit's density rules and its extra DRC rules. `signoff/limpet_wdm_fill1_density.toml` adds the
-density rules and runs with `--only drc` inside `make signoff`, and the extra rules run once with
-the release configuration without the release bars (`make signoff-extra-rules`).
+Release 1.0.2 is commit f90dbdf, the layout of run fill-01 (runs/fill-01.rst): the database of
+release 1.0.1 (run eco-01, runs/eco-01.rst) with fill on Activ, GatPoly, Metal1 to Metal5 and
+TopMetal1 inside its outline, and nothing moved. Every layer that the block draws meets the kit's
+density rules, the kit's extra DRC rules pass on the filled GDS, and the fill, taken as grounded
+metal, leaves setup +0.010 ns and hold +0.038 ns. Each corner now has a late and an early timing
+model, for setup and for hold. The RTL is frozen at commit 4505d87, and `make` still rebuilds
+route-05 and `make eco` eco-01.
+
+`signoff/limpet_wdm_fill1.toml` is the release configuration and judges every check but the kit's
+density rules and its extra DRC rules. `signoff/limpet_wdm_fill1_density.toml` adds the density
+rules and runs with `--only drc` inside `make signoff`, and the extra rules run once with the
+release configuration without the release bars (`make signoff-extra-rules`).
 `signoff/limpet_wdm.toml` and `signoff/limpet_wdm_eco1.toml` stay as the configurations of releases
-1.0 and 1.0.1. `make filled-handoff` writes the hand-off views into `build/limpet_wdm_fill1/views`,
-and the Limpet-WDM Integration Notes give what the chip must provide. Each release, what it signed
-off and what changed against the one before are given in the Limpet-WDM Release Notes.
+1.0 and 1.0.1.
+
+`make signoff` ended with SIGNOFF PASS under the release bars, the platform-revision timing, the
+density run open on TopMetal2 alone, and all own checks passed. That pass came from a second run in
+the clone of a fresh-clone run of af17e67, which had failed one planted fault and two own checks
+for a scan-chain file that the filled build did not copy. After the fix only that copy was made
+(runs/fill-01.rst, section Release run). A fresh clone of f90dbdf has not been run from an empty
+build folder.
+
+`make filled-handoff` writes the hand-off views into `build/limpet_wdm_fill1/views` (listed in the
+Limpet-WDM Integration Notes, section Hand-off views), and those notes give what the chip must
+provide. Each release, what it signed off and what changed against the one before are given in the
+Limpet-WDM Release Notes.
 
 ## Open items
 
