@@ -34,12 +34,15 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-COMMON := flow/common.tcl flow/kit.tcl flow/settings.tcl
+# settings of a release that differ from the flow's, read after them
+RELEASE_SETTINGS ?=
+export RELEASE_SETTINGS
+COMMON := flow/common.tcl flow/kit.tcl flow/settings.tcl $(RELEASE_SETTINGS)
 
 .PHONY: all synth floorplan macros pins scan pdn global-place repair detail-place report \
   chains cts cts-repair global-route antennas detail-route fill flow-eco route final gds views \
   scan-description handoff check-lef-antenna check-scan-description \
-  check-final check-tm2 check-final-faults power-sources signoff signoff-record signoff-density signoff-extra-rules census paths eco filled timing-bound \
+  check-final check-tm2 check-final-faults power-sources signoff signoff-record signoff-density signoff-extra-rules census paths eco filled timing-bound tree clock-estimate \
   synth-lanes check-floorplan check-faults picture route-picture bench function bench-other-lanes early ci clean FORCE
 .DEFAULT_GOAL := all
 FORCE:
@@ -71,6 +74,10 @@ synth-lanes: $(BUILD)/1_synth.v $(LANES_BUILD)/1_synth.v
 	@echo "LANES $$(sed -nE 's/.*localparam int LANES = ([0-9]+);.*/\1/p' $(RTL_DIR)/lw_pkg.sv): $$(cat $(BUILD)/synth_cells.txt)"
 	@echo "LANES $(OTHER_LANES): $$(cat $(LANES_BUILD)/synth_cells.txt)"
 
+# the clock tree stage's script. release 1.0.2 grows its tree with the tool's builder, release
+# 1.1 places a distribution designed from the floorplan and leaves the builder the subtrees
+CLOCK_TREE ?= clock_tree
+
 # physical stages, each from the previous checkpoint
 define stage
 $(1): $(BUILD)/$(2).odb
@@ -90,7 +97,7 @@ $(eval $(call stage,global-place,7_global_place,global_place,,$(BUILD)/6_pdn.odb
 $(eval $(call stage,repair,8_repair,repair,$(FUNC_SDC),$(BUILD)/7_global_place.odb))
 $(eval $(call stage,detail-place,9_placed,detail_place,,$(BUILD)/8_repair.odb))
 $(eval $(call stage,chains,10_chains,scan_chains,,$(BUILD)/9_placed.odb))
-$(eval $(call stage,cts,11_cts,clock_tree,$(FUNC_SDC) flow/clock_balance.tcl,$(BUILD)/10_chains.odb))
+$(eval $(call stage,cts,11_cts,$(CLOCK_TREE),$(FUNC_SDC) flow/clock_balance.tcl,$(BUILD)/10_chains.odb))
 $(eval $(call stage,cts-repair,12_cts_repair,cts_repair,$(FUNC_SDC),$(BUILD)/11_cts.odb))
 $(eval $(call stage,global-route,13_global_route,global_route,$(FUNC_SDC),$(BUILD)/12_cts_repair.odb))
 $(eval $(call stage,antennas,14_antennas,antennas,$(FUNC_SDC),$(BUILD)/13_global_route.odb))
@@ -205,21 +212,32 @@ check-scan-description: $(VIEWS)/$(DESIGN).scan.csv
 PLACED_ODB ?= $(BUILD)/9_placed.odb
 
 # the project's own checks of the final design: utilization, clock insertion and skew at
-# each corner, and topmetal2 spacing in the gds
+# each corner, and topmetal2 spacing in the gds. with TREE_GOALS=1 the goals of release 1.1
+# are judged, and the clock pin slew also in the shift mode.
 CHECK_CORNERS := slow typ fast
 check-final: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(BUILD)/checks
 	for corner in $(CHECK_CORNERS); do \
-	  VIEW_CORNER=$$corner CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/views/limpet_wdm_$$corner.spef \
+	  VIEW_CORNER=$$corner CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/views/limpet_wdm_$$corner.spef TREE_GOALS=$(TREE_GOALS) \
 	    $(OPENROAD) flow/check_final.tcl > $(BUILD)/checks/final_$$corner.log 2>&1 \
 	    || { grep -E '^(fail|pass|core|util|clk|ctrl)|ERROR' $(BUILD)/checks/final_$$corner.log; exit 1; }; \
 	  grep -E '^(fail|pass|meet|miss|core|util|clk|ctrl)' $(BUILD)/checks/final_$$corner.log; \
 	done
+ifeq ($(TREE_GOALS),1)
+	for corner in $(CHECK_CORNERS); do \
+	  CHECK_MODE=shift VIEW_CORNER=$$corner CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/views/limpet_wdm_$$corner.spef TREE_GOALS=1 \
+	    $(OPENROAD) flow/check_final.tcl > $(BUILD)/checks/final_$${corner}_shift.log 2>&1 \
+	    || { grep -E '^(fail|pass)|ERROR' $(BUILD)/checks/final_$${corner}_shift.log; exit 1; }; \
+	  grep -E '^(fail|pass)' $(BUILD)/checks/final_$${corner}_shift.log; \
+	done
+endif
 check-tm2: $(BUILD)/final.gds
 	$(PYTHON_EXE) flow/check_tm2.py $(BUILD)/final.gds
 
 # each check above seen to fail on a bad input: a database without a clock tree, and a
-# gds with two wide topmetal2 lines too close
+# gds with two wide topmetal2 lines too close. with TREE_GOALS=1 each goal of release 1.1
+# fails once: the slow parasitics with a register clock pin, an sram clock pin or the clk
+# port at the end of a long detour, and a database with a thousand hold delay cells more.
 check-final-faults: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(BUILD)/faults
 	if VIEW_CORNER=slow CHECK_ODB=$(PLACED_ODB) CHECK_SPEF=$(BUILD)/views/limpet_wdm_slow.spef \
@@ -228,6 +246,44 @@ check-final-faults: $(VIEWS)/$(DESIGN).lef
 	$(PYTHON_EXE) tests/faults/tm2_pair.py $(BUILD)/final.gds $(BUILD)/faults/tm2_pair.gds
 	if $(PYTHON_EXE) flow/check_tm2.py $(BUILD)/faults/tm2_pair.gds > $(BUILD)/faults/tm2_pair.log 2>&1; \
 	then echo "tm2_pair: not caught"; exit 1; else echo "tm2_pair: caught"; grep '^fail' $(BUILD)/faults/tm2_pair.log; fi
+ifeq ($(TREE_GOALS),1)
+	$(PYTHON_EXE) tests/faults/clock_detour.py $(BUILD)/views/limpet_wdm_slow.spef $(BUILD)/faults/register_detour.spef \
+	  'u_fht.delay_stage[0].channel[0].data_q[0]$$_DFF_P_/CLK' 3000
+	if TREE_GOALS=1 VIEW_CORNER=slow CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/faults/register_detour.spef \
+	  $(OPENROAD) flow/check_final.tcl > $(BUILD)/faults/register_detour.log 2>&1 \
+	  || ! grep -q '^fail  clk: skew' $(BUILD)/faults/register_detour.log; \
+	then echo "register_detour: not caught"; exit 1; \
+	else echo "register_detour: caught"; grep '^fail  clk: skew' $(BUILD)/faults/register_detour.log; fi
+	rm $(BUILD)/faults/register_detour.spef
+	$(PYTHON_EXE) tests/faults/clock_detour.py $(BUILD)/views/limpet_wdm_slow.spef $(BUILD)/faults/sram_detour.spef \
+	  'g_bank[2].u_bank.u_sram.u_macro/A_CLK' 3000
+	if TREE_GOALS=1 VIEW_CORNER=slow CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/faults/sram_detour.spef \
+	  $(OPENROAD) flow/check_final.tcl > $(BUILD)/faults/sram_detour.log 2>&1 \
+	  || ! grep -q '^fail  clk: sram clock pins' $(BUILD)/faults/sram_detour.log; \
+	then echo "sram_detour: not caught"; exit 1; \
+	else echo "sram_detour: caught"; grep '^fail  clk: sram clock pins' $(BUILD)/faults/sram_detour.log; fi
+	if TREE_GOALS=1 CHECK_MODE=shift VIEW_CORNER=slow CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/faults/sram_detour.spef \
+	  $(OPENROAD) flow/check_final.tcl > $(BUILD)/faults/sram_detour_shift.log 2>&1 \
+	  || ! grep -q '^fail  clock pin slew' $(BUILD)/faults/sram_detour_shift.log; \
+	then echo "sram_detour_shift: not caught"; exit 1; \
+	else echo "sram_detour_shift: caught"; grep '^fail  clock pin slew' $(BUILD)/faults/sram_detour_shift.log; fi
+	rm $(BUILD)/faults/sram_detour.spef
+	$(PYTHON_EXE) tests/faults/clock_detour.py $(BUILD)/views/limpet_wdm_slow.spef $(BUILD)/faults/root_detour.spef clk 6000
+	if TREE_GOALS=1 VIEW_CORNER=slow CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/faults/root_detour.spef \
+	  $(OPENROAD) flow/check_final.tcl > $(BUILD)/faults/root_detour.log 2>&1 \
+	  || ! grep -q '^fail  clk: mean register insertion delay' $(BUILD)/faults/root_detour.log; \
+	then echo "root_detour: not caught"; exit 1; \
+	else echo "root_detour: caught"; grep '^fail  clk: mean register insertion delay' $(BUILD)/faults/root_detour.log; fi
+	rm $(BUILD)/faults/root_detour.spef
+	openroad -python -no_init -exit tests/faults/hold_cells.py $(BUILD)/final.odb $(BUILD)/faults/hold_cells.odb 1000 \
+	  > $(BUILD)/faults/hold_cells.log 2>&1 || { tail -5 $(BUILD)/faults/hold_cells.log; exit 1; }
+	if TREE_GOALS=1 VIEW_CORNER=slow CHECK_ODB=$(BUILD)/faults/hold_cells.odb CHECK_SPEF=$(BUILD)/views/limpet_wdm_slow.spef \
+	  $(OPENROAD) flow/check_final.tcl >> $(BUILD)/faults/hold_cells.log 2>&1 \
+	  || ! grep -q '^fail  hold delay cells' $(BUILD)/faults/hold_cells.log; \
+	then echo "hold_cells: not caught"; exit 1; \
+	else echo "hold_cells: caught"; grep '^fail  hold delay cells' $(BUILD)/faults/hold_cells.log; fi
+	rm $(BUILD)/faults/hold_cells.odb
+endif
 
 # worst paths at each corner and mode for the run records, from the views' parasitics
 PATH_CASES := func:slow func:fast shift:slow shift:fast
@@ -341,6 +397,37 @@ filled: eco
 # any later target on the filled layout's build, for example make filled-power
 filled-%: filled
 	$(FILL_MAKE) $*
+
+# release 1.1: the flow with the clock distribution designed from the floorplan, its eco and
+# its fill, each in a build folder of its own, with the release's tree and power goals judged
+TREE ?= tree1
+TREE_RUN ?= tree-01
+TREE_BUILD := build/$(DESIGN)_$(TREE)
+TREE_ECO_BUILD := $(TREE_BUILD)_$(ECO)
+TREE_FILL_BUILD := $(TREE_BUILD)_$(FILL)
+TREE_MAKE = $(MAKE) BUILD=$(TREE_BUILD) CLOCK_TREE=clock_distribution RELEASE_SETTINGS=flow/settings_tree.tcl \
+  RUN=$(TREE_RUN) TREE_GOALS=1
+TREE_ECO_MAKE = $(MAKE) BUILD=$(TREE_ECO_BUILD) ECO_BASE=$(TREE_BUILD) ECO=$(ECO) RUN=$(TREE_RUN) TREE_GOALS=1
+TREE_FILL_MAKE = $(MAKE) BUILD=$(TREE_FILL_BUILD) FILL_BASE=$(TREE_ECO_BUILD) RELEASE_BASE=$(TREE_BUILD) RUN=$(TREE_RUN) TREE_GOALS=1
+tree:
+	$(TREE_MAKE) gds
+	$(TREE_ECO_MAKE) gds views
+	$(TREE_FILL_MAKE) gds views
+
+# any target on one of release 1.1's builds, for example make tree-flow-clock-estimate or
+# make tree-filled-power
+tree-flow-%:
+	$(TREE_MAKE) $*
+tree-eco-%:
+	$(TREE_ECO_MAKE) $*
+tree-filled-%:
+	$(TREE_FILL_MAKE) $*
+
+# the tree stage judged with clock wires at their extracted capacitance
+clock-estimate: $(BUILD)/11_cts.odb
+	for corner in slow fast typ; do \
+	  ESTIMATE_CORNER=$$corner ESTIMATE_ODB=$< $(OPENROAD) flow/clock_estimate.tcl 2>&1 | grep -v '^\[INFO'; \
+	done | tee $(BUILD)/clock_estimate.rpt
 
 # the kit's density rules on the filled gds, in a configuration of their own, since they also
 # judge topmetal2, which the block leaves to the chip. the run passes when nothing fails but

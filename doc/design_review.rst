@@ -150,3 +150,96 @@ each fault is covered, not the results of those runs.
 
 The bank mapping and read-modify-write spacing, the arithmetic widths at both lane counts and the
 IR drop under the stated feed model were worked through as well and held.
+
+Review of the release 1.1 clock plan
+====================================
+
+The clock distribution of release 1.1 (Limpet-WDM Specification, Clock tree) changes the plan's
+clock structure, so it was worked through again against the requirements alone, with the kit's
+Liberty data and the estimate that the plan gives. Rows K1 to K10 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 33 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - K1
+     - medium
+     - The estimate's ``clk`` register mean of 2.522 ns at the slow corner is above the plan's own
+       goal of 2.5 ns, and skew (0.401 against 0.42 ns) and SRAM lead (0.41 against 0.40 ns) have
+       19 and 10 ps of room. Extraction adds to all three.
+     - The goal stays at 2.5 ns, the estimate's figure is stated beside it, and the figures are
+       judged on the routed layout. The estimate scales the clock wire by the corner's factor
+       (0.185 fF/um at the slow corner).
+     - ``make clock-estimate``, ``check-final`` at the slow corner
+   * - K2
+     - medium
+     - ``ctrl_clk`` balanced to ``clk``'s mean midway between early and late arrival leaves the
+       crossing registers 25 ps short of hold at the fast corner when the late means differ by
+       0.1 to 0.2 ns.
+     - The crossing paths get hold repair at both corners, and their cells count in the hold cell
+       goal.
+     - sign-off hold at the slow and fast corners, ``check-final`` hold cell count
+   * - K3
+     - medium
+     - A lead of 0.4 to 0.6 ns at the slow corner is 0.06 to 0.15 ns at the fast corner, while the
+       SRAM address and data hold is 0.34 to 0.37 ns there. All 54 timed inputs of each bank need a
+       delay cell, about 430 of the goal of fewer than 1,000 hold cells.
+     - Kept: the lead is the release's goal. The hold cells at the SRAM inputs are counted and
+       reported apart, and a wider lead (0.9 to 1.1 ns) is the next step if the hold cell goal is
+       missed.
+     - ``check-final`` hold cell count, sign-off hold at the SRAM pins
+   * - K4
+     - medium
+     - A root gate is clocked about 2 ns before its registers, so an enable from a port has 2.58 ns
+       (``dsp_valid``) and 2.18 ns (``sm_ready``) for its logic, against the 4.83 and 4.43 ns of the
+       register budgets, and placement with ideal clocks does not show it.
+     - The enable budgets are in Timing margins. Delay that stands behind a root gate is limited to
+       its enable slack less 1 ns.
+     - sign-off setup at the gate enables, the tree stage's enable slack
+   * - K5
+     - medium
+     - The plan put the flops that make the gate enables on a free clock, but the distribution taps
+       only the free registers of the register unit, the ingress front and the core reset
+       synchronizer.
+     - The specification lists the free registers as they are: the enable flops of every unit but
+       the ingress front stand behind an upstream gate.
+     - power report's list of flops off the gates
+   * - K6
+     - medium
+     - The middle branch had no length, and the user table's root gate lies away from the centre.
+     - The middle branch serves every load within 300 um of the pin's x (the user table's root gate
+       stands 270 um west of it), and its length is in the estimate.
+     - ``make clock-estimate``, ``check-final`` fanout
+   * - K7
+     - medium
+     - The estimate behind the gates (16.1 mW) is below what the gated clock pins and tree cells draw
+       at full rate by Liberty (about 23 mW), so it is no upper bound for full load.
+     - The figure is stated as the timer's propagated activity through the gates, not as a bound,
+       and full load is judged by ``make power`` only.
+     - ``make power`` at full load
+   * - K8
+     - low
+     - The absolute power goals do not imply the ratios (2.0, 8.0 and 19 mW meet them with a partial
+       share of 42%).
+     - The ratios of 15% and 40% stay judged beside the goals.
+     - ``make power``
+   * - K9
+     - low
+     - The SRAM lead is measured against the mean of every register, not against the bank's own
+       request and read registers.
+     - Reported per bank as well as against the mean.
+     - sign-off setup and hold at the SRAM pins
+   * - K10
+     - low
+     - Clock gating still placed the root gates near the clock entry.
+     - The root gates stand at the centre of their registers.
+     - none (text)
+
+The level delays of the distribution, the fanout of its nets, the clock pin slew limits (2.507 ns
+for the standard cells, 0.595 ns at the SRAM clock pins at the slow corner), enable hold, scan
+shift at 20 MHz and the idle estimate of 1.37 mW were worked through as well and held.

@@ -787,12 +787,12 @@ Clock gating
 ============
 
 Every register group sits behind an explicit ``lw_clock_gate``, the wrapper of ``sg13g2_slgcp_1``,
-in two levels. Each unit has a root gate on ``clk``, placed near the clock entry and enabled while
-the unit holds anything in flight or has input arriving. Leaf gates on the root's output follow
+in two levels. Each unit has a root gate on ``clk``, placed at the centre of the registers that it
+drives and enabled while the unit holds anything in flight or has input arriving. Leaf gates on the root's output follow
 the lane valid, a bank access, a final pass, a table entry or an AXI strobe. The only flops on a
 free clock are the reset synchronizers, the ingress front that watches ``dsp_valid`` (beat counter,
-``dsp_ready`` and tag capture), and the flops that make the gate enables. At idle no gated clock
-toggles.
+``dsp_ready`` and tag capture), the register unit's request capture and the AXI slave's front. The
+enable flops of the other units stand behind an upstream gate. At idle no gated clock toggles.
 
 A gate enable is a registered signal or a short function of registered signals. It must never wait
 for a register behind the same gate, which could stop the gate from opening to clear its own
@@ -922,33 +922,157 @@ to the cells must stay within 3% of the supply on each supply net.
 Clock tree
 ==========
 
-``clk`` enters at the north centre and runs along the centre gap as a trunk buffered every 250 um.
-The root clock gates of the units are the first level below the trunk, so a stopped unit stops its
-whole subtree. Leaf gates and registers follow below them. ``ctrl_clk`` enters on the west edge and
-drives a small tree at the west end, balanced to ``clk``'s insertion delay at the slow corner. The
-two trees differ at the fast corner, where wire delay and cell delay scale differently, so the
-paths between the domains get hold repair there. Clock nets are routed on Metal4 and Metal5.
+Release 1.1 distributes ``clk`` from the floorplan. The block is 3,780 um wide and its root gates,
+SRAM clock pins and free-running registers lie in three places: the eight bank root gates, the
+register unit and the SRAM pin edges at the west and east banks, and the root gates of the
+datapath units, the ingress front and the user table within 300 um of the pin's x (the user
+table's root gate stands 270 um west of it). A spine along the central
+band reaches all three, and the tool's tree builder is left only the subtrees below the gates and
+the register taps. Release 1.0.2's tree is described at the end of this section.
 
-The tree builder gives every gate's output a tree of its own, and the groups of registers behind
-the 253 gates would reach their clock pins up to 0.7 ns apart. After the tree is built, each group's
-mean arrival is measured and a chain of ``sg13g2_buf_1`` is placed ahead of every gate whose group
-is early, one gate level after the other. An outer gate gets only what its least early inner group
-needs. A leaf that is then still more than three quarters of a stage early gets a chain ahead of its
-driver. The goal is a skew of at most 5% of the period over the register clock pins at the slow
-corner, which is not a limit of this specification and is reported by ``make check-final``.
+Distribution
+------------
 
-Two kinds of clock net are mended before the balancing, because the estimate that it rests on
-misses them. A leaf net whose loads span more than 200 um, mostly where a gate's group is spread
-over the banks or the user table, is cut in halves across its longer side until each part fits,
-and each part gets a buffer at its centre, so that no clock pin's slew passes 150 ps at the
-typical corner. A clock wire longer than 400 um, such as the trees behind the distribution unit's
-root gate that cross the die, gets buffers along it.
+.. list-table:: Distribution of ``clk`` (release 1.1)
+   :header-rows: 1
 
-The SRAM clock pins are taken off the ungated trunk with a buffer beside the trunk driver, so the
-wire to the macro does not load the trunk. A chain of buffers ahead of it brings the pins about
-0.5 ns before the register mean, with a sharp edge because the macro's input hold grows with the
-clock slew.
+   * - level
+     - cell
+     - stands
+     - drives
+   * - root
+     - ``sg13g2_buf_16``
+     - beside the ``clk`` pin, north centre
+     - a drop of about 450 um on Metal4 to the centre of the core
+   * - spine
+     - three ``sg13g2_buf_16`` side by side at the centre of the core
+     - x of the pin, middle of the central band
+     - west spine (about 1,560 um), east spine (about 1,520 um), middle branch
+   * - spine loads
+     - the root gates themselves, a register tap, an SRAM column tap
+     - on the spine, at their loads' centre
+     - west: 5 root gates (banks 0, 1, 4, 5, register unit), the register unit's 26 free
+       registers, the SRAM columns at x = 353 and 1,048 um. East: 4 root gates (banks 2, 3, 6, 7),
+       the SRAM columns at x = 2,731 and 3,427 um. Middle: 6 root gates (ingress, FHT, energy,
+       distribution, search, user table) and the 15 free registers of the ingress front and the
+       core reset synchronizer
+   * - register tap
+     - ``sg13g2_buf_4``, a chain of ``sg13g2_buf_1`` ahead of it
+     - at its registers' centre
+     - a tree from the builder
+   * - SRAM column tap
+     - ``sg13g2_buf_8``, a chain of ``sg13g2_buf_4`` ahead of it
+     - on the spine below the column's pins
+     - the four clock pins of the column's north and south macro, 240 um up and down
+   * - below a root gate
+     - the builder's ``sg13g2_buf_4`` and ``sg13g2_buf_8``, leaf gates, chains of
+       ``sg13g2_buf_1``
+     - inside the unit
+     - the unit's leaf gates and registers
 
+Every net of the distribution has at most 8 loads, the kit's fanout limit. The root gates stay
+where placement put them, at the centre of the registers that they drive, because a gate's enable
+comes from its own unit and the spine passes every unit. The root gates therefore take their clock
+about 0.5 ns after the pin and 2 ns before their registers, and a gate's enable path loses that
+time against its registers. The wide spine nets run on Metal4 and Metal5 with the default rule.
+A wider, double-spaced rule was not applied, because the spine's wire delay at the measured
+capacitance is under 0.2 ns of the 2.5 ns and the tree builder's repair after it stops on rule
+wires in this OpenROAD version.
+
+The builder gets the register taps, the 253 gate outputs and ``ctrl_clk``, with clusters of at
+most 8 registers within 40 um and no delay of its own. A leaf whose loads span more than 200 um is
+cut into parts with a buffer each, and a net with more than 8 loads gets one more level.
+
+Balancing
+---------
+
+The groups of registers behind the gates then reach their clock pins 1.0 to 2.5 ns after the
+pin, because the subtrees differ in depth (a bank's root gate drives three leaf gates of about
+40 registers, the user table's gate drives 128 entry gates of 14 to 25 registers, and the
+distribution unit's root gate drives leaf gates at both ends of the die). The latest group sets
+the target. A chain of ``sg13g2_buf_1`` (0.12 ns a stage at the slow corner) is placed ahead of
+every gate whose group is early, one gate level after the other, and an outer gate gets only what
+its least early inner group needs. A chain ahead of a root gate runs at idle, and a chain ahead of
+a leaf gate stops with its root gate. The register taps are delayed at their input, and a leaf that
+is still more than three quarters of a stage early gets a chain ahead of its driver.
+
+The SRAM clock pins must lead the register mean by 0.4 to 0.6 ns (see Memories). Each column tap's
+chain of ``sg13g2_buf_4`` is laid in two rounds: the first from the stage delay measured on
+``ctrl_clk``, the second from the chain's own measured stage, to a lead of 0.5 ns.
+
+``ctrl_clk`` gets a tree from the builder at the west end, and buffers at its root bring its
+register mean to ``clk``'s at the slow corner. The two trees differ at the fast corner, so the
+crossing paths get hold repair there. In scan shift, ``scan_en`` opens every gate, and both clocks
+use the same trees at 20 MHz.
+
+Estimate and goals
+------------------
+
+The estimate takes clock wires at 0.165 fF/um, the mean that route-05's nominal extraction gave
+the clock nets, scaled by the corner's factor (0.185 fF/um at the slow corner). That is twice the
+Metal5 figure that the placement estimate otherwise uses. ``make clock-estimate`` reports it on the
+tree-stage database: insertion delay at the slow and fast corners, and the power of each part at
+the typical corner with the clock toggling at its rate. The part ahead of the gates is what idle
+costs. Behind the gates the timer propagates the enables' default activity, so that figure is no
+bound for full load, which ``make power`` measures.
+
+.. list-table:: Estimate of the distribution at the tree stage (run tree-01)
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - root buffer output
+     - 0.229 ns
+     -
+   * - spine driver outputs
+     - 0.42 to 0.56 ns
+     -
+   * - ``clk`` register clock pins, mean
+     - 2.522 ns
+     - 1.038 ns
+   * - ``clk`` register skew
+     - 0.401 ns
+     - 0.208 ns
+   * - SRAM clock pins ahead of the register mean
+     - 0.41 to 0.54 ns
+     - 0.06 to 0.15 ns
+   * - ``ctrl_clk`` register clock pins, mean
+     - 2.726 ns
+     - 1.151 ns
+
+The mean of 2.522 ns is above the goal of 2.5 ns below. It is set by the latest groups, the
+distribution unit's leaf gates at both ends of the die and the user table's entries, which lie three
+gate and buffer levels deeper than a bank's registers. The SRAM lead of 0.4 to 0.6 ns at the slow
+corner is only 0.06 to 0.15 ns at the fast corner, so each of the 432 timed SRAM inputs still needs
+hold repair there.
+
+.. list-table:: Clock power estimate at the typical corner, every clock net toggling
+   :header-rows: 1
+
+   * - part
+     - release 1.0.2 (route-05 tree stage)
+     - release 1.1 (tree-01)
+   * - ahead of the gates (idle)
+     - 3.21 mW, 276 cells
+     - 1.37 mW, 216 cells
+   * - behind the gates (full load at most)
+     - 21.4 mW, 4,006 cells
+     - 16.1 mW, 4,447 cells
+
+The goals of release 1.1, at the slow corner with sign-off's parasitics: insertion delay of
+``clk`` at most 2.5 ns, register skew at most 0.42 ns, SRAM clock pins 0.4 to 0.6 ns ahead, fewer
+than 1,000 hold delay cells, and every clock pin's slew within its Liberty limit at every corner
+and mode. At the typical corner with the testbench's activity: standard-cell power at most
+2.0 mW at idle, 8.0 mW with 128 finger slots and 25.76 mW at full load.
+
+Release 1.0.2 tree
+------------------
+
+Release 1.0.2 grows its tree with the tool's builder from the ``clk`` pin, with the 253 gates as
+the builder's sinks and the trunk buffered every 250 um, and balances the groups and the SRAM pins
+with the chains above. Its SRAM taps stand beside the trunk driver that they tap. Its ungated
+part drew 2.89 of the 3.24 mW at idle (run eco-01).
 
 Timing margins
 ==============
@@ -986,6 +1110,12 @@ minimum delay is 0.
    * - between ``clk`` and ``ctrl_clk``
      - 8.477 - 0.25
      - 8.23 ns, one register each
+   * - ``dsp_valid`` to the ingress root gate's enable (release 1.1)
+     - 8.477 + 0.48 - 0.25 - 0.20 - (2.52 + 3.4), the gate clocked 2 ns before the register mean
+     - 2.58 ns
+   * - ``sm_ready`` to the search root gate's enable (release 1.1)
+     - 8.477 + 0.48 - 0.25 - 0.20 - (2.52 + 3.8)
+     - 2.18 ns
 
 A path from a despreader input through the user-table lookup to ``dsp_ready`` would have 8.477 -
 3.4 - 3.4 - 0.25 = 1.43 ns, but needs about 4 ns (2.8 mm of wire to the table at the west end and

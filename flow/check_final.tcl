@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] kit.tcl]
 set corner $::env(VIEW_CORNER)
 set database $::env(CHECK_ODB)
 set spef $::env(CHECK_SPEF)
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+set tree_goals [expr {[info exists ::env(TREE_GOALS)] && $::env(TREE_GOALS) eq "1"}]
 set_thread_count $::env(THREADS)
 
 read_lef $tech_lef
@@ -54,7 +56,7 @@ judge [expr {$clock_buffers > 0}] "clock tree built: $clock_buffers clock buffer
 
 read_spef $spef
 set clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env([string toupper $mode]_SDC)
 
 # insertion delay and skew of each clock at the registers, and at the sram clock pins
 foreach clock [all_clocks] {
@@ -89,16 +91,41 @@ foreach clock [all_clocks] {
   # goals of the tree at the slow corner, reported against their figures: skew of clk
   # within 5% of its period, and the sram clock pins 0.4 to 0.6 ns ahead of the register
   # mean. neither is a limit of the specification, so a miss is printed and not failed.
-  if {$corner eq "slow" && $name eq "clk"} {
+  # release 1.1 (TREE_GOALS=1) fails a miss, and adds the mean insertion delay.
+  if {$corner eq "slow" && $name eq "clk" && $mode eq "func"} {
     set skew [expr {[lindex [lsort -real $latencies] end] - [lindex [lsort -real $latencies] 0]}]
-    set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
-    puts [format "%s  clk: skew %.3f ns, goal %.3f ns" [expr {$skew <= $limit ? "meet" : "miss"}] $skew $limit]
-    set sorted [lsort -real $macro_latencies]
-    set lead_min [expr {$mean - [lindex $sorted end]}]
-    set lead_max [expr {$mean - [lindex $sorted 0]}]
-    puts [format "%s  clk: sram clock pins %.3f to %.3f ns ahead, goal 0.4 to 0.6 ns" \
-      [expr {$lead_min >= 0.4 && $lead_max <= 0.6 ? "meet" : "miss"}] $lead_min $lead_max]
+    if {$tree_goals} {
+      judge [expr {$skew <= 0.42}] [format "clk: skew %.3f ns (limit 0.42 ns)" $skew]
+      if {[llength $macro_latencies]} {
+        set sorted [lsort -real $macro_latencies]
+        set lead_min [expr {$mean - [lindex $sorted end]}]
+        set lead_max [expr {$mean - [lindex $sorted 0]}]
+        judge [expr {$lead_min >= 0.4 && $lead_max <= 0.6}] \
+          [format "clk: sram clock pins %.3f to %.3f ns ahead of the register mean (limit 0.4 to 0.6 ns)" $lead_min $lead_max]
+      } else {
+        judge 0 "clk: no sram clock pins (limit 0.4 to 0.6 ns ahead of the register mean)"
+      }
+      judge [expr {$mean <= 2.5}] [format "clk: mean register insertion delay %.3f ns (limit 2.5 ns)" $mean]
+    } else {
+      set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+      puts [format "%s  clk: skew %.3f ns, goal %.3f ns" [expr {$skew <= $limit ? "meet" : "miss"}] $skew $limit]
+      set sorted [lsort -real $macro_latencies]
+      set lead_min [expr {$mean - [lindex $sorted end]}]
+      set lead_max [expr {$mean - [lindex $sorted 0]}]
+      puts [format "%s  clk: sram clock pins %.3f to %.3f ns ahead, goal 0.4 to 0.6 ns" \
+        [expr {$lead_min >= 0.4 && $lead_max <= 0.6 ? "meet" : "miss"}] $lead_min $lead_max]
+    }
   }
+}
+
+# hold delay cells, counted once
+if {$tree_goals && $corner eq "slow" && $mode eq "func"} {
+  source [file join [file dirname [info script]] cell_classes.tcl]
+  set hold_cells 0
+  foreach inst [$block getInsts] {
+    if {[cell_class $inst] eq "hold_delay"} { incr hold_cells }
+  }
+  judge [expr {$hold_cells < 1000}] "hold delay cells: $hold_cells (limit fewer than 1000)"
 }
 
 # fanout of the trees, every net from a clock port through buffers, inverters and gates.
@@ -129,5 +156,67 @@ foreach port {clk ctrl_clk} {
   }
 }
 judge [expr {$tree_net_count > 0 && $widest <= 8}] "clock trees: $tree_net_count nets, fanout at most $widest (limit 8)"
+
+# slew at every pin of the trees, in this mode and corner. a pin without a max_transition
+# of its own takes its library's default_max_transition.
+if {$tree_goals} {
+  set limits {}
+  foreach lib [set ${corner}_libs] {
+    set channel [open $lib]
+    set fallback ""
+    set cell ""
+    set pin ""
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*default_max_transition\s*:\s*"?([0-9.eE+-]+)} $line -> fallback]} continue
+      if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)} $line -> cell]} {
+        dict set limits $cell "" $fallback
+        set pin ""
+      } elseif {[regexp {^\s*(pin|bus|bundle)\s*\(\s*"?([^")\s]+)} $line -> group name]} {
+        set pin [expr {$group eq "pin" ? $name : ""}]
+      } elseif {$pin ne "" && [regexp {^\s*max_transition\s*:\s*"?([0-9.eE+-]+)} $line -> value]} {
+        dict set limits $cell $pin $value
+      }
+    }
+    close $channel
+  }
+
+  set checked 0
+  set over 0
+  set unlimited {}
+  set worst {}
+  foreach port {clk ctrl_clk} {
+    foreach net [tree_nets [[$block findBTerm $port] getNet]] {
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq "sg13g2_antennanp"} continue
+        set terminal [[$iterm getMTerm] getName]
+        set name "[[$iterm getInst] getName]/$terminal"
+        set slew [get_property [sta::find_pin $name] slew_max]
+        if {[dict exists $limits [$master getName] $terminal]} {
+          set limit [dict get $limits [$master getName] $terminal]
+        } elseif {[dict exists $limits [$master getName] ""] && [dict get $limits [$master getName] ""] ne ""} {
+          set limit [dict get $limits [$master getName] ""]
+        } else {
+          lappend unlimited $name
+          continue
+        }
+        incr checked
+        if {$slew > $limit} { incr over }
+        if {![llength $worst] || $limit - $slew < [lindex $worst 0]} {
+          set worst [list [expr {$limit - $slew}] [string map {\\ {}} $name] $slew $limit]
+        }
+      }
+    }
+  }
+  if {[llength $unlimited]} {
+    judge 0 "clock pin slew, $mode mode: no liberty limit at [llength $unlimited] pins, first [lindex $unlimited 0]"
+  } elseif {![llength $worst]} {
+    judge 0 "clock pin slew, $mode mode: no clock pins found"
+  } else {
+    lassign $worst margin name slew limit
+    judge [expr {$over == 0}] [format "clock pin slew, %s mode: %d pins, %d over their limit, worst %s at %.3f ns (limit %.3f ns)" \
+      $mode $checked $over $name $slew $limit]
+  }
+}
 
 if {$failures} { utl::error FLW 901 "$failures checks of the final database failed" }

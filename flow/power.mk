@@ -54,11 +54,14 @@ $(POWER)/%.saif: $(POWER)/obj/power_sim flow/power_window.py
 
 # the reports are no make targets, so a failing check leaves them in place. power.rpt holds
 # the checks, and power_full, power_idle and power_partial.rpt the figures of each load.
+# TREE_GOALS=1 adds the power goals of release 1.1 for each load.
 power: $(foreach test,$(POWER_TESTS),$(POWER)/$(test).saif) flow/power.tcl flow/cell_classes.tcl $(BUILD)/views/limpet_wdm.lef
-	POWER_RUN=$(POWER_RUN) $(call POWER_TIMED,power) $(OPENROAD) flow/power.tcl 2>&1 | tee $(POWER)/power.log
+	POWER_RUN=$(POWER_RUN) TREE_GOALS=$(TREE_GOALS) $(call POWER_TIMED,power) $(OPENROAD) flow/power.tcl 2>&1 | tee $(POWER)/power.log
 
 # the full-load activity given as the idle run's must fail the idle target, and a cell class
-# that the split does not know must leave the groups short of the total
+# that the split does not know must leave the groups short of the total. with TREE_GOALS=1
+# the full-load activity given as the idle and partial runs' must fail their goals, and a
+# full load with every net toggling twice as often must fail its own.
 check-power-fault: $(foreach test,$(POWER_TESTS),$(POWER)/$(test).saif) flow/power.tcl flow/cell_classes.tcl tests/power/new_class.tcl
 	@mkdir -p $(POWER)/fault_idle $(POWER)/fault_class
 	@if POWER_RUN=$(POWER_RUN) POWER_IDLE_SAIF=$(POWER)/workload.saif POWER_REPORT=$(POWER)/fault_idle/power.rpt \
@@ -71,3 +74,24 @@ check-power-fault: $(foreach test,$(POWER_TESTS),$(POWER)/$(test).saif) flow/pow
 	then echo "unknown cell class: not caught"; exit 1; fi
 	@grep -E '^workload +groups add up .* FAIL$$' $(POWER)/fault_class/power.rpt
 	@echo "unknown cell class: caught"
+ifeq ($(TREE_GOALS),1)
+	@mkdir -p $(POWER)/fault_loads $(POWER)/fault_full
+	@if TREE_GOALS=1 POWER_RUN=$(POWER_RUN) POWER_IDLE_SAIF=$(POWER)/workload.saif POWER_PARTIAL_SAIF=$(POWER)/workload.saif \
+	  POWER_REPORT=$(POWER)/fault_loads/power.rpt $(OPENROAD) flow/power.tcl > $(POWER)/fault_loads/power.log 2>&1; \
+	then echo "full-load activity as idle and partial: not caught"; exit 1; fi
+	@grep -E '^idle +standard-cell power goal .* FAIL$$' $(POWER)/fault_loads/power.rpt \
+	  || { echo "full-load activity as idle, 2.0 mW goal: not caught"; exit 1; }
+	@echo "full-load activity as idle, 2.0 mW goal: caught"
+	@grep -E '^partial +standard-cell power goal .* FAIL$$' $(POWER)/fault_loads/power.rpt \
+	  || { echo "full-load activity as partial, 8.0 mW goal: not caught"; exit 1; }
+	@echo "full-load activity as partial, 8.0 mW goal: caught"
+	@$(PYTHON_EXE) tests/faults/double_activity.py $(POWER)/workload.saif $(POWER)/fault_full/workload.saif
+	@cp $(POWER)/workload.log $(POWER)/fault_full/workload.log
+	@if TREE_GOALS=1 POWER_RUN=$(POWER_RUN) POWER_WORKLOAD_SAIF=$(POWER)/fault_full/workload.saif \
+	  POWER_REPORT=$(POWER)/fault_full/power.rpt $(OPENROAD) flow/power.tcl > $(POWER)/fault_full/power.log 2>&1; \
+	then echo "doubled full-load activity, 25.76 mW goal: not caught"; exit 1; fi
+	@grep -E '^workload +standard-cell power goal .* FAIL$$' $(POWER)/fault_full/power.rpt \
+	  || { echo "doubled full-load activity, 25.76 mW goal: not caught"; exit 1; }
+	@echo "doubled full-load activity, 25.76 mW goal: caught"
+	@rm $(POWER)/fault_full/workload.saif
+endif

@@ -10,6 +10,7 @@ proc setting {name default} {
 
 source [setting POWER_CLASSES [file join [file dirname [info script]] cell_classes.tcl]]
 set run_name [setting POWER_RUN [file tail $build]]
+set tree_goals [expr {[setting TREE_GOALS 0] eq "1"}]
 
 # a run that stops early must not leave the last reports behind
 set report_file [setting POWER_REPORT $power_dir/power.rpt]
@@ -383,6 +384,20 @@ foreach {run limit} {idle 15.0 partial 40.0} {
 set share [expr {$flops ? 100.0 * $gated / $flops : 0.0}]
 judge [expr {$flops > 0 && $share >= 90.0}] design "gated flops" [format "%.1f %% of %d" $share $flops] ">= 90 %"
 lappend target_lines [lindex $lines end]
+
+# goals of release 1.1 for each load
+if {$tree_goals} {
+  # full load may not exceed release 1.0.2's, 25.7604 mW in run eco-01
+  foreach {run limit} {idle 2.0 partial 8.0 workload 25.7604} {
+    if {[dict exists $results $run]} {
+      set value [expr {1e3 * [dict get $results $run]}]
+      judge [expr {$value <= $limit}] $run "standard-cell power goal" [format "%.4f mW" $value] "<= $limit mW"
+    } else {
+      judge 0 $run "standard-cell power goal" "not computed" "<= $limit mW"
+    }
+    lappend target_lines [lindex $lines end]
+  }
+}
 
 # one report for each load
 set heading [format "%-9s %-26s %14s %12s  %s" run figure value limit status]
