@@ -407,8 +407,10 @@ TREE_ECO_BUILD := $(TREE_BUILD)_$(ECO)
 TREE_FILL_BUILD := $(TREE_BUILD)_$(FILL)
 TREE_MAKE = $(MAKE) BUILD=$(TREE_BUILD) CLOCK_TREE=clock_distribution RELEASE_SETTINGS=flow/settings_tree.tcl \
   RUN=$(TREE_RUN) TREE_GOALS=1
-TREE_ECO_MAKE = $(MAKE) BUILD=$(TREE_ECO_BUILD) ECO_BASE=$(TREE_BUILD) ECO=$(ECO) RUN=$(TREE_RUN) TREE_GOALS=1
-TREE_FILL_MAKE = $(MAKE) BUILD=$(TREE_FILL_BUILD) FILL_BASE=$(TREE_ECO_BUILD) RELEASE_BASE=$(TREE_BUILD) RUN=$(TREE_RUN) TREE_GOALS=1
+TREE_ECO_MAKE = $(MAKE) BUILD=$(TREE_ECO_BUILD) ECO_BASE=$(TREE_BUILD) ECO=$(ECO) RELEASE_SETTINGS=flow/settings_tree.tcl \
+  RUN=$(TREE_RUN) TREE_GOALS=1
+TREE_FILL_MAKE = $(MAKE) BUILD=$(TREE_FILL_BUILD) FILL_BASE=$(TREE_ECO_BUILD) RELEASE_BASE=$(TREE_BUILD) \
+  RELEASE_SETTINGS=flow/settings_tree.tcl RUN=$(TREE_RUN) TREE_GOALS=1
 tree:
 	$(TREE_MAKE) gds
 	$(TREE_ECO_MAKE) gds views
@@ -429,20 +431,49 @@ clock-estimate: $(BUILD)/11_cts.odb
 	  ESTIMATE_CORNER=$$corner ESTIMATE_ODB=$< $(OPENROAD) flow/clock_estimate.tcl 2>&1 | grep -v '^\[INFO'; \
 	done | tee $(BUILD)/clock_estimate.rpt
 
+# the current release, which make signoff builds and signs off. RELEASE=1.0.2 selects the
+# previous one with its own builds and configurations. release 1.1's frozen start is release
+# 1.0.2's eco database, which its flow and eco rebuild beside release 1.1's flow.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0.2)
+RELEASE_MAKE = $(FILL_MAKE)
+RELEASE_SIGNOFF = $(FILL_SIGNOFF)
+RELEASE_DENSITY = $(DENSITY_SIGNOFF)
+define release_builds
+	$(MAKE) gds
+	$(ECO_MAKE) gds views
+	$(FILL_MAKE) gds views
+endef
+else
+RELEASE_MAKE = $(TREE_FILL_MAKE)
+RELEASE_SIGNOFF := signoff run signoff/$(DESIGN)_$(TREE).toml -D build=$(TREE_FILL_BUILD) -D eco=$(TREE_ECO_BUILD) \
+  -D base=$(TREE_BUILD) -D previous=$(ECO_BUILD)
+RELEASE_DENSITY := signoff run signoff/$(DESIGN)_$(TREE)_density.toml -D build=$(TREE_FILL_BUILD) -D eco=$(TREE_ECO_BUILD) \
+  -D base=$(TREE_BUILD) -D previous=$(ECO_BUILD)
+define release_builds
+	{ $(MAKE) gds > $(SIGNOFF_OUT)/previous_release.log 2>&1 && $(ECO_MAKE) final >> $(SIGNOFF_OUT)/previous_release.log 2>&1; } & \
+	previous=$$!; \
+	$(TREE_MAKE) gds && $(TREE_ECO_MAKE) gds views && $(TREE_FILL_MAKE) gds views; \
+	built=$$?; \
+	wait $$previous || { echo "make signoff: release 1.0.2's eco database failed, see previous_release.log"; exit 1; }; \
+	exit $$built
+endef
+endif
+
 # the kit's density rules on the filled gds, in a configuration of their own, since they also
 # judge topmetal2, which the block leaves to the chip. the run passes when nothing fails but
 # the rows of signoff/pending.
 DENSITY_SIGNOFF := signoff run signoff/$(DESIGN)_$(FILL)_density.toml -D build=$(FILL_BUILD) -D eco=$(ECO_BUILD) -D base=$(BUILD)
-signoff-density: filled
+signoff-density:
 	@mkdir -p $(SIGNOFF_OUT)
-	$(DENSITY_SIGNOFF) --only drc -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/density 2>&1 | tee $(SIGNOFF_OUT)/density.log
+	$(RELEASE_DENSITY) --only drc -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/density 2>&1 | tee $(SIGNOFF_OUT)/density.log
 	grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_OUT)/density.log && ! grep -q '^FAIL' $(SIGNOFF_OUT)/density.log
 
 # the kit's extra drc rules, which a release run of a block this size leaves out. over half an
 # hour on one core, so outside make signoff.
-signoff-extra-rules: filled
+signoff-extra-rules:
 	@mkdir -p $(SIGNOFF_OUT)
-	$(FILL_SIGNOFF) --only drc -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/extra_rules 2>&1 | tee $(SIGNOFF_OUT)/extra_rules.log
+	$(RELEASE_SIGNOFF) --only drc -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/extra_rules 2>&1 | tee $(SIGNOFF_OUT)/extra_rules.log
 	grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_OUT)/extra_rules.log && ! grep -q '^FAIL' $(SIGNOFF_OUT)/extra_rules.log
 
 # the whole sign-off from a clean checkout: the released design rebuilt to gds, the eco on it,
@@ -460,17 +491,15 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "make signoff: started $$(date -u '+%Y-%m-%d %H:%M:%S') at commit $$(git rev-parse --short HEAD 2>/dev/null)" \
 	  | tee $(SIGNOFF_OUT)/make_signoff.log
-	$(MAKE) gds
-	$(ECO_MAKE) gds views
-	$(FILL_MAKE) gds views
-	$(FILL_MAKE) power > $(SIGNOFF_OUT)/power_first.log 2>&1 || true
+	$(release_builds)
+	$(RELEASE_MAKE) power > $(SIGNOFF_OUT)/power_first.log 2>&1 || true
 	failed=""; \
 	( for check in $(OWN_CHECKS); do \
-	    $(FILL_MAKE) $$check > $(SIGNOFF_OUT)/own_$$check.log 2>&1 && echo "own check $$check: passed" || echo "own check $$check: FAILED"; \
+	    $(RELEASE_MAKE) $$check > $(SIGNOFF_OUT)/own_$$check.log 2>&1 && echo "own check $$check: passed" || echo "own check $$check: FAILED"; \
 	  done ) > $(SIGNOFF_OUT)/own_checks.log & \
-	$(DENSITY_SIGNOFF) --only drc -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/density > $(SIGNOFF_OUT)/density.log 2>&1 & \
-	$(FILL_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log || true; \
-	$(FILL_SIGNOFF) -D cell_lib=$(PLATFORM_LIB) --only timing -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/platform 2>&1 \
+	$(RELEASE_DENSITY) --only drc -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/density > $(SIGNOFF_OUT)/density.log 2>&1 & \
+	$(RELEASE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log || true; \
+	$(RELEASE_SIGNOFF) -D cell_lib=$(PLATFORM_LIB) --only timing -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/platform 2>&1 \
 	  | tee $(SIGNOFF_OUT)/platform.log || true; \
 	wait; \
 	cat $(SIGNOFF_OUT)/density.log $(SIGNOFF_OUT)/own_checks.log; \
@@ -490,7 +519,7 @@ signoff:
 # of its own.
 RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions,goals,frozen
 signoff-record:
-	$(FILL_SIGNOFF) --only $(RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/record
+	$(RELEASE_SIGNOFF) --only $(RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/record
 
 # continuous integration
 ci: model-check function all check-floorplan check-faults early bench-other-lanes

@@ -992,8 +992,10 @@ pin, because the subtrees differ in depth (a bank's root gate drives three leaf 
 distribution unit's root gate drives leaf gates at both ends of the die). The latest group sets
 the target. A chain of ``sg13g2_buf_1`` (0.12 ns a stage at the slow corner) is placed ahead of
 every gate whose group is early, one gate level after the other, and an outer gate gets only what
-its least early inner group needs. A chain ahead of a root gate runs at idle, and a chain ahead of
-a leaf gate stops with its root gate. The register taps are delayed at their input, and a leaf that
+its least early inner group needs. A chain ahead of a root gate runs at idle, so a root gate's
+chain stands behind the gate instead, as far as the gate's enable slack allows with 1 ns to spare,
+because there it also delays the registers that launch the enable. A chain ahead of a leaf gate
+stops with its root gate. The register taps are delayed at their input, and a leaf that
 is still more than three quarters of a stage early gets a chain ahead of its driver.
 
 The SRAM clock pins must lead the register mean by 0.4 to 0.6 ns (see Memories). Each column tap's

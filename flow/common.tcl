@@ -1,5 +1,9 @@
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+# a release's own settings over the flow's
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+  source $::env(RELEASE_SETTINGS)
+}
 
 set top limpet_wdm
 set build $::env(BUILD_DIR)
