@@ -43,7 +43,7 @@ COMMON := flow/common.tcl flow/kit.tcl flow/settings.tcl $(RELEASE_SETTINGS)
   chains cts cts-repair global-route antennas detail-route fill flow-eco route final gds views \
   scan-description handoff check-lef-antenna check-scan-description \
   check-final check-tm2 check-final-faults power-sources signoff signoff-record signoff-density signoff-extra-rules census paths eco filled timing-bound tree clock-estimate \
-  synth-lanes check-floorplan check-faults picture route-picture bench function bench-other-lanes early ci clean FORCE
+  synth-lanes check-floorplan check-faults picture route-picture clock-picture bench function bench-other-lanes early ci clean FORCE
 .DEFAULT_GOAL := all
 FORCE:
 
@@ -345,6 +345,14 @@ route-picture: doc/routed.png
 doc/routed.png: $(BUILD)/final.gds flow/route_picture.py
 	$(PYTHON_EXE) flow/route_picture.py $(BUILD)/final.gds $@
 
+# picture of the routed layout in pale colours with the ungated clock distribution of clk and
+# ctrl_clk over it. metal fill stands on its own datatype and is not drawn.
+clock-picture: doc/clock.png
+doc/clock.png: $(BUILD)/final.gds $(BUILD)/final.odb flow/clock_picture.tcl flow/clock_picture.py
+	CLOCK_PICTURE_ODB=$(BUILD)/final.odb CLOCK_PICTURE_SHAPES=$(BUILD)/clock_shapes.txt \
+	  $(OPENROAD) flow/clock_picture.tcl 2>&1 | tee $(LOGS)/clock_picture.log
+	$(PYTHON_EXE) flow/clock_picture.py $(BUILD)/final.gds $(BUILD)/clock_shapes.txt $@
+
 # sign-off checks that need only the sources
 SIGNOFF := signoff run signoff/$(DESIGN).toml -D build=$(BUILD)
 SIGNOFF_OUT := build/signoff
@@ -398,21 +406,26 @@ filled: eco
 filled-%: filled
 	$(FILL_MAKE) $*
 
-# release 1.1: the flow with the clock distribution designed from the floorplan, its eco and
-# its fill, each in a build folder of its own, with the release's tree and power goals judged
+# release 1.1: the flow with the clock distribution designed from the floorplan, the trim of
+# its clock groups on the routed database, the eco and the fill, each in a build folder of its
+# own, with the release's tree and power goals judged
 TREE ?= tree1
-TREE_RUN ?= tree-01
+TREE_RUN ?= tree-03
 TREE_BUILD := build/$(DESIGN)_$(TREE)
+TREE_TRIM_BUILD := $(TREE_BUILD)_trim
 TREE_ECO_BUILD := $(TREE_BUILD)_$(ECO)
 TREE_FILL_BUILD := $(TREE_BUILD)_$(FILL)
 TREE_MAKE = $(MAKE) BUILD=$(TREE_BUILD) CLOCK_TREE=clock_distribution RELEASE_SETTINGS=flow/settings_tree.tcl \
   RUN=$(TREE_RUN) TREE_GOALS=1
-TREE_ECO_MAKE = $(MAKE) BUILD=$(TREE_ECO_BUILD) ECO_BASE=$(TREE_BUILD) ECO=$(ECO) RELEASE_SETTINGS=flow/settings_tree.tcl \
+TREE_TRIM_MAKE = $(MAKE) BUILD=$(TREE_TRIM_BUILD) ECO_BASE=$(TREE_BUILD) ECO=trim RELEASE_SETTINGS=flow/settings_tree.tcl \
+  RUN=$(TREE_RUN) TREE_GOALS=1
+TREE_ECO_MAKE = $(MAKE) BUILD=$(TREE_ECO_BUILD) ECO_BASE=$(TREE_TRIM_BUILD) ECO=$(ECO) RELEASE_SETTINGS=flow/settings_tree.tcl \
   RUN=$(TREE_RUN) TREE_GOALS=1
 TREE_FILL_MAKE = $(MAKE) BUILD=$(TREE_FILL_BUILD) FILL_BASE=$(TREE_ECO_BUILD) RELEASE_BASE=$(TREE_BUILD) \
   RELEASE_SETTINGS=flow/settings_tree.tcl RUN=$(TREE_RUN) TREE_GOALS=1
 tree:
 	$(TREE_MAKE) gds
+	$(TREE_TRIM_MAKE) final
 	$(TREE_ECO_MAKE) gds views
 	$(TREE_FILL_MAKE) gds views
 
@@ -420,6 +433,8 @@ tree:
 # make tree-filled-power
 tree-flow-%:
 	$(TREE_MAKE) $*
+tree-trim-%:
+	$(TREE_TRIM_MAKE) $*
 tree-eco-%:
 	$(TREE_ECO_MAKE) $*
 tree-filled-%:
@@ -453,7 +468,7 @@ RELEASE_DENSITY := signoff run signoff/$(DESIGN)_$(TREE)_density.toml -D build=$
 define release_builds
 	{ $(MAKE) gds > $(SIGNOFF_OUT)/previous_release.log 2>&1 && $(ECO_MAKE) final >> $(SIGNOFF_OUT)/previous_release.log 2>&1; } & \
 	previous=$$!; \
-	$(TREE_MAKE) gds && $(TREE_ECO_MAKE) gds views && $(TREE_FILL_MAKE) gds views; \
+	$(TREE_MAKE) gds && $(TREE_TRIM_MAKE) final && $(TREE_ECO_MAKE) gds views && $(TREE_FILL_MAKE) gds views; \
 	built=$$?; \
 	wait $$previous || { echo "make signoff: release 1.0.2's eco database failed, see previous_release.log"; exit 1; }; \
 	exit $$built
