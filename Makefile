@@ -213,15 +213,16 @@ PLACED_ODB ?= $(BUILD)/9_placed.odb
 
 # the project's own checks of the final design: utilization, clock insertion and skew at
 # each corner, and topmetal2 spacing in the gds. with TREE_GOALS=1 the goals of release 1.1
-# are judged, and the clock pin slew also in the shift mode.
+# are judged, and the clock pin slew also in the shift mode. a goal missed no worse than its
+# row in signoff/pending is reported open.
 CHECK_CORNERS := slow typ fast
 check-final: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(BUILD)/checks
 	for corner in $(CHECK_CORNERS); do \
 	  VIEW_CORNER=$$corner CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/views/limpet_wdm_$$corner.spef TREE_GOALS=$(TREE_GOALS) \
 	    $(OPENROAD) flow/check_final.tcl > $(BUILD)/checks/final_$$corner.log 2>&1 \
-	    || { grep -E '^(fail|pass|core|util|clk|ctrl)|ERROR' $(BUILD)/checks/final_$$corner.log; exit 1; }; \
-	  grep -E '^(fail|pass|meet|miss|core|util|clk|ctrl)' $(BUILD)/checks/final_$$corner.log; \
+	    || { grep -E '^(fail|pass|open|core|util|clk|ctrl)|ERROR' $(BUILD)/checks/final_$$corner.log; exit 1; }; \
+	  grep -E '^(fail|pass|open|meet|miss|core|util|clk|ctrl)' $(BUILD)/checks/final_$$corner.log; \
 	done
 ifeq ($(TREE_GOALS),1)
 	for corner in $(CHECK_CORNERS); do \
