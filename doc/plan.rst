@@ -1018,7 +1018,7 @@ the typical corner with the clock toggling at its rate. The part ahead of the ga
 costs. Behind the gates the timer propagates the enables' default activity, so that figure is no
 bound for full load, which ``make power`` measures.
 
-.. list-table:: Estimate of the distribution at the tree stage (run tree-01)
+.. list-table:: Estimate of the distribution at the tree stage (run tree-02)
    :header-rows: 1
 
    * - figure
@@ -1031,19 +1031,19 @@ bound for full load, which ``make power`` measures.
      - 0.42 to 0.56 ns
      -
    * - ``clk`` register clock pins, mean
-     - 2.522 ns
-     - 1.038 ns
+     - 2.520 ns
+     - 1.039 ns
    * - ``clk`` register skew
-     - 0.401 ns
-     - 0.208 ns
+     - 0.390 ns
+     - 0.225 ns
    * - SRAM clock pins ahead of the register mean
-     - 0.41 to 0.54 ns
-     - 0.06 to 0.15 ns
+     - 0.47 to 0.52 ns
+     - 0.10 to 0.13 ns
    * - ``ctrl_clk`` register clock pins, mean
-     - 2.726 ns
+     - 2.733 ns
      - 1.151 ns
 
-The mean of 2.522 ns is above the goal of 2.5 ns below. It is set by the latest groups, the
+The mean of 2.520 ns is above the goal of 2.5 ns below. It is set by the latest groups, the
 distribution unit's leaf gates at both ends of the die and the user table's entries, which lie three
 gate and buffer levels deeper than a bank's registers. The SRAM lead of 0.4 to 0.6 ns at the slow
 corner is only 0.06 to 0.15 ns at the fast corner, so each of the 432 timed SRAM inputs still needs
@@ -1054,19 +1054,32 @@ hold repair there.
 
    * - part
      - release 1.0.2 (route-05 tree stage)
-     - release 1.1 (tree-01)
+     - release 1.1 (tree-02)
    * - ahead of the gates (idle)
      - 3.21 mW, 276 cells
-     - 1.37 mW, 216 cells
-   * - behind the gates (full load at most)
+     - 1.25 mW, 163 cells
+   * - behind the gates, at the timer's propagated activity
      - 21.4 mW, 4,006 cells
-     - 16.1 mW, 4,447 cells
+     - 16.7 mW, 4,804 cells
 
 The goals of release 1.1, at the slow corner with sign-off's parasitics: insertion delay of
 ``clk`` at most 2.5 ns, register skew at most 0.42 ns, SRAM clock pins 0.4 to 0.6 ns ahead, fewer
 than 1,000 hold delay cells, and every clock pin's slew within its Liberty limit at every corner
 and mode. At the typical corner with the testbench's activity: standard-cell power at most
 2.0 mW at idle, 8.0 mW with 128 finger slots and 25.76 mW at full load.
+
+Trim after routing
+------------------
+
+Extraction gives the long spine wires on Metal4 and Metal5 less capacitance than the estimate's
+mean and the crowded leaves more, so the routed groups stand up to 0.2 ns from where the tree
+stage put them (runs/tree-01-03.rst). The trim, a scripted stage on the routed database with
+sign-off's extraction (``eco/trim.tcl``), reads every group's mean and moves it to the register
+mean by whole stages of ``sg13g2_buf_1``: the root gates first, then the leaf gates and the leaves,
+by what is left of their own registers. A stage is added ahead of a gate or a leaf driver, or taken
+out of the chain that the tree stage laid there. The SRAM columns and the register taps are moved
+the same way, and only the nets on changed cells are routed again. The eco of timing repair follows
+it on a fresh extraction.
 
 Release 1.0.2 tree
 ------------------
