@@ -414,19 +414,25 @@ TREE ?= tree1
 TREE_RUN ?= tree-03
 TREE_BUILD := build/$(DESIGN)_$(TREE)
 TREE_TRIM_BUILD := $(TREE_BUILD)_trim
-TREE_ECO_BUILD := $(TREE_BUILD)_$(ECO)
+TREE_REPAIR_BUILD := $(TREE_BUILD)_$(ECO)
+TREE_ECO_BUILD := $(TREE_BUILD)_eco2
 TREE_FILL_BUILD := $(TREE_BUILD)_$(FILL)
 TREE_MAKE = $(MAKE) BUILD=$(TREE_BUILD) CLOCK_TREE=clock_distribution RELEASE_SETTINGS=flow/settings_tree.tcl \
   RUN=$(TREE_RUN) TREE_GOALS=1
 TREE_TRIM_MAKE = $(MAKE) BUILD=$(TREE_TRIM_BUILD) ECO_BASE=$(TREE_BUILD) ECO=trim RELEASE_SETTINGS=flow/settings_tree.tcl \
   RUN=$(TREE_RUN) TREE_GOALS=1
-TREE_ECO_MAKE = $(MAKE) BUILD=$(TREE_ECO_BUILD) ECO_BASE=$(TREE_TRIM_BUILD) ECO=$(ECO) RELEASE_SETTINGS=flow/settings_tree.tcl \
+# the eco runs twice: its first round times the trim's moves on a fresh extraction, and the
+# second times the first round's own repairs, which it could only estimate before routing them
+TREE_REPAIR_MAKE = $(MAKE) BUILD=$(TREE_REPAIR_BUILD) ECO_BASE=$(TREE_TRIM_BUILD) ECO=$(ECO) RELEASE_SETTINGS=flow/settings_tree.tcl \
+  RUN=$(TREE_RUN) TREE_GOALS=1
+TREE_ECO_MAKE = $(MAKE) BUILD=$(TREE_ECO_BUILD) ECO_BASE=$(TREE_REPAIR_BUILD) ECO=$(ECO) RELEASE_SETTINGS=flow/settings_tree.tcl \
   RUN=$(TREE_RUN) TREE_GOALS=1
 TREE_FILL_MAKE = $(MAKE) BUILD=$(TREE_FILL_BUILD) FILL_BASE=$(TREE_ECO_BUILD) RELEASE_BASE=$(TREE_BUILD) \
   RELEASE_SETTINGS=flow/settings_tree.tcl RUN=$(TREE_RUN) TREE_GOALS=1
 tree:
 	$(TREE_MAKE) gds
 	$(TREE_TRIM_MAKE) final
+	$(TREE_REPAIR_MAKE) final
 	$(TREE_ECO_MAKE) gds views
 	$(TREE_FILL_MAKE) gds views
 
@@ -436,6 +442,8 @@ tree-flow-%:
 	$(TREE_MAKE) $*
 tree-trim-%:
 	$(TREE_TRIM_MAKE) $*
+tree-repair-%:
+	$(TREE_REPAIR_MAKE) $*
 tree-eco-%:
 	$(TREE_ECO_MAKE) $*
 tree-filled-%:
@@ -469,7 +477,8 @@ RELEASE_DENSITY := signoff run signoff/$(DESIGN)_$(TREE)_density.toml -D build=$
 define release_builds
 	{ $(MAKE) gds > $(SIGNOFF_OUT)/previous_release.log 2>&1 && $(ECO_MAKE) final >> $(SIGNOFF_OUT)/previous_release.log 2>&1; } & \
 	previous=$$!; \
-	$(TREE_MAKE) gds && $(TREE_TRIM_MAKE) final && $(TREE_ECO_MAKE) gds views && $(TREE_FILL_MAKE) gds views; \
+	$(TREE_MAKE) gds && $(TREE_TRIM_MAKE) final && $(TREE_REPAIR_MAKE) final && $(TREE_ECO_MAKE) gds views \
+	  && $(TREE_FILL_MAKE) gds views; \
 	built=$$?; \
 	wait $$previous || { echo "make signoff: release 1.0.2's eco database failed, see previous_release.log"; exit 1; }; \
 	exit $$built

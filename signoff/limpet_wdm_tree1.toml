@@ -5,7 +5,7 @@ include = ["signoff/limpet_wdm.common.toml"]
 # standard-cell liberty
 [vars]
 build = "build/limpet_wdm_tree1_fill1"
-eco = "build/limpet_wdm_tree1_eco1"
+eco = "build/limpet_wdm_tree1_eco2"
 base = "build/limpet_wdm_tree1"
 previous = "build/limpet_wdm_eco1"
 cell_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
