@@ -141,6 +141,40 @@ proc macro_pins {net} {
 }
 
 # every mean is read before the first edit, since the timer has no parasitics for new wires
+
+# ctrl_clk is delayed at its root only, so its free registers stand about 1 ns ahead of those
+# behind the axi slave's root gate, which breaks the port skew of its interface. each of its
+# leaves is moved to the mean of the gated registers, and the root chain then takes the tree to
+# clk's mean.
+set ::gate_registers {}
+set ::gate_level {}
+set ::gate_parent {}
+set ::clk_nets {}
+gate_groups [[$block findBTerm ctrl_clk] getNet] ctrl_clk 0
+set gated_pins {}
+dict for {gate pins} $::gate_registers {
+  if {$gate ne "ctrl_clk"} { lappend gated_pins {*}$pins }
+}
+set ctrl_target [group_mean $gated_pins]
+set ctrl_leaves {}
+foreach net $::clk_nets {
+  set driver ""
+  set pins {}
+  set mixed 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      set mixed 1
+    } elseif {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {$driver eq "" || ![llength $pins] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+  lappend ctrl_leaves [list [$driver getName] [group_mean $pins] $pins $mixed]
+}
+
 find_gate_groups
 set means {}
 set sizes {}
@@ -256,7 +290,32 @@ dict for {name figures} $column_means {
   puts $report [format "%-55s %4d sram clock pins %+.3f ns, %+d stages" $name $size $miss $done]
 }
 
-set miss [expr {$target - $ctrl_mean}]
+set ctrl_trims 0
+foreach leaf $ctrl_leaves {
+  lassign $leaf driver mean pins mixed
+  set count [expr {int(round(($ctrl_target - $mean) / $step))}]
+  if {$count == 0 || ($mixed && $count < 0)} continue
+  set name clock_trim_ctrl_$ctrl_trims
+  if {$mixed} {
+    # the registers leave the gate's net for a buffer of their own, the chain's first stage
+    set load_pins {}
+    foreach pin $pins { lappend load_pins [get_pins $pin] }
+    lassign [[[$block findInst $driver] findITerm X] getAvgXY] ok x y
+    insert_buffer -load_pins $load_pins -buffer_cell sg13g2_buf_8 -location [list [microns $x] [microns $y]] \
+      -buffer_name ${name}_head_ -net_name ${name}_head_net_
+    dict set touched [[[[$block findInst $driver] findITerm X] getNet] getName] 1
+    set first [lindex $pins 0]
+    set driver [[input_driver [$block findInst [lindex [split $first /] 0]] CLK] getName]
+    incr count -1
+  }
+  set done [shift [$block findInst $driver] A $count $name]
+  incr ctrl_trims
+  puts $report [format "%-55s %4d registers %+.3f ns, %+d stages" $driver [llength $pins] [expr {$ctrl_target - $mean}] \
+    [expr {$done + $mixed}]]
+}
+puts $report "$ctrl_trims ctrl_clk leaves trimmed to the gated registers' mean of [format %.3f $ctrl_target] ns"
+
+set miss [expr {$target - $ctrl_target}]
 set count [expr {int(round($miss / $sram_step))}]
 if {$count > 0} {
   set core [$block getCoreArea]
@@ -267,8 +326,9 @@ if {$count > 0} {
   }
   dict set touched ctrl_clk 1
 } elseif {$count < 0} {
-  set chain [lrange [lsort [get_full_name [get_cells ctrl_clk_delay_*]]] 0 [expr {-$count - 1}]]
-  foreach name $chain { drop_stage [$block findInst $name] }
+  set names {}
+  foreach cell [get_cells ctrl_clk_delay_*] { lappend names [get_full_name $cell] }
+  foreach name [lrange [lsort $names] 0 [expr {-$count - 1}]] { drop_stage [$block findInst $name] }
 }
 puts $report [format "%-55s %4d registers %+.3f ns, %+d stages" ctrl_clk $ctrl_size $miss $count]
 close $report
