@@ -1003,7 +1003,8 @@ chain of ``sg13g2_buf_4`` is laid in two rounds: the first from the stage delay 
 ``ctrl_clk``, the second from the chain's own measured stage, to a lead of 0.5 ns.
 
 ``ctrl_clk`` gets a tree from the builder at the west end, and buffers at its root bring its
-register mean to ``clk``'s at the slow corner. The two trees differ at the fast corner, so the
+register mean to ``clk``'s at the slow corner. Its groups are balanced against each other by the
+trim after routing. The two trees differ at the fast corner, so the
 crossing paths get hold repair there. In scan shift, ``scan_en`` opens every gate, and both clocks
 use the same trees at 20 MHz.
 
@@ -1078,7 +1079,11 @@ sign-off's extraction (``eco/trim.tcl``), reads every group's mean and moves it 
 mean by whole stages of ``sg13g2_buf_1``: the root gates first, then the leaf gates and the leaves,
 by what is left of their own registers. A stage is added ahead of a gate or a leaf driver, or taken
 out of the chain that the tree stage laid there. The SRAM columns and the register taps are moved
-the same way, and only the nets on changed cells are routed again. The eco of timing repair follows
+the same way. ``ctrl_clk``'s tree is delayed at its root only at the tree stage, which leaves its
+free registers about 1 ns ahead of those behind the AXI slave's root gate, so the trim moves each of
+its leaves to the gated registers' mean (a leaf that also feeds the gate first gets a buffer of its
+own for its registers) and then its root chain to ``clk``'s mean. Only the nets on changed cells
+are routed again. The eco of timing repair follows
 it on a fresh extraction.
 
 Release 1.0.2 tree
