@@ -182,7 +182,8 @@ Liberty data and the estimate that the plan gives. Rows K1 to K10 are the faults
        crossing registers 25 ps short of hold at the fast corner when the late means differ by
        0.1 to 0.2 ns.
      - The crossing paths get hold repair at both corners, and their cells count in the hold cell
-       goal.
+       goal. The trim after routing balances ``ctrl_clk``'s groups and brings its mean to
+       ``clk``'s with sign-off's extraction.
      - sign-off hold at the slow and fast corners, ``check-final`` hold cell count
    * - K3
      - medium

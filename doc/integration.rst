@@ -4,18 +4,20 @@ Limpet-WDM Integration Notes
 
 ``limpet_wdm`` is handed to chip integration as a hard block with its views for the slow, typical
 and fast corners. The chip carries three instances, one per carrier, and each is the same layout.
-The release is run fill-01 (release 1.0.2), the database of run eco-01 with fill. The figures
-below are timed with the kit's standard-cell Liberty (revision 0.1.4) and name the run that made
-them. Timing, power and drop of fill-01 are those of eco-01, because the extraction passes over
-fill. The behaviour at the ports is given in the Limpet-WDM Interface, and the clocks, resets and
-floorplan in the Limpet-WDM Specification.
+The release is run tree-03 (release 1.1), the database of its second eco round with fill. Against
+release 1.0.2 (run fill-01) it changes only the clock tree, its balancing, the hold repair and the
+fill on the new layout. The RTL, constraints, floorplan, pins and power grid are the same. The
+figures below are timed with the kit's standard-cell Liberty (revision 0.1.4) and name the run that
+made them. Timing, power and drop of the filled layout are those of its eco database, because the
+extraction passes over fill. The behaviour at the ports is given in the Limpet-WDM Interface, and
+the clocks, resets and floorplan in the Limpet-WDM Specification.
 
 Hand-off views
 ==============
 
-``make filled`` writes the views of the filled layout into ``build/limpet_wdm_fill1/views``, and
-``make filled-handoff`` adds the three reports of ``make power`` and fails unless the folder then
-holds exactly these files.
+``make tree`` writes the views of the filled layout into ``build/limpet_wdm_tree1_fill1/views``,
+and ``make tree-filled-handoff`` adds the three reports of ``make power`` and fails unless the
+folder then holds exactly these files.
 
 .. list-table::
    :header-rows: 1
@@ -43,16 +45,18 @@ holds exactly these files.
    * - ``power_full.rpt``, ``power_idle.rpt``, ``power_partial.rpt``
      - power at the three loads
 
-The database of the filled layout is that of run eco-01 in every cell, wire and via, with the
-metal fill added as fill objects, so every view but the GDS is the same as in release 1.0.1, apart
-from the early models and the names of the late ones.
+The database of the filled layout is that of tree-03's eco (``build/limpet_wdm_tree1_eco2``) in
+every cell, wire and via, with the metal fill added as fill objects, so every view but the GDS is
+the same as the eco's own. Against release 1.0.2 the abstract's pin shapes and the scan chains are
+unchanged, and the netlist, parasitics, models, pin antenna areas and constraints follow the new
+clock tree and hold repair.
 
 The parasitics are extracted with the kit's OpenRCX pattern rules, as sign-off extracts them.
 The slow and fast corners take the maximum and minimum capacitance by scaling that extraction in
 the SPEF unit line, so a reader of the files must apply ``*C_UNIT``. Resistance is nominal at every
-corner. For run eco-01 the three files equal sign-off's, apart from the date line.
+corner. For run tree-03 the three files equal sign-off's, apart from the date line.
 
-.. list-table:: Signal wire capacitance (eco-01)
+.. list-table:: Signal wire capacitance (tree-03)
    :header-rows: 1
 
    * - corner
@@ -60,13 +64,13 @@ corner. For run eco-01 the three files equal sign-off's, apart from the date lin
      - wire capacitance (pF)
    * - slow
      - 1.12 PF
-     - 591.472
+     - 588.341
    * - typical
      - 1 PF
-     - 528.100
+     - 525.304
    * - fast
      - 0.88 PF
-     - 464.728
+     - 462.268
 
 Each pair of timing models is written from its own corner's SPEF and the functional constraints,
 in a session that has only that corner loaded, so the fast models never carry slow delays. The models
@@ -74,12 +78,12 @@ are nominal. They hold no on-chip variation derate and no clock uncertainty, and
 driving cells are left out, so the chip times its own drivers into the block's pins and applies
 its own derates to the models' arcs. Clock insertion counts from an ideal edge at ``clk`` and
 ``ctrl_clk``. The mean ``clk`` arrival at the registers is therefore lower in the models than the
-figures under Clocks by the delay of the constraints' ``sg13g2_buf_2`` on the clock port, 0.24 ns
-at slow, 0.14 ns typical and 0.08 ns fast in eco-01 (0.04, 0.02 and 0.01 ns on ``ctrl_clk``).
+figures under Clocks by the delay of the constraints' ``sg13g2_buf_2`` on the clock port, 0.10 ns
+at slow, 0.06 ns typical and 0.04 ns fast in tree-03 (0.04, 0.02 and 0.01 ns on ``ctrl_clk``).
 An output pin's capacitance in a model is
 the block's own load on that net, and its delay table is indexed by the whole load, so the chip's
 timer must add the pin's capacitance to the load it sees, as OpenSTA does. The models are timed
-with the kit's Liberty revision 0.1.4, as is sign-off of release 1.0.2.
+with the kit's Liberty revision 0.1.4, as is sign-off of release 1.1.
 
 A chip timer reads the late model of a corner as the maximum library and the early model as the
 minimum library of that corner, for example in OpenSTA:
@@ -99,7 +103,7 @@ other loads the early arc carries the late path's slope and output slew.
 ``make compare-views`` times the two models of each corner in a wrapper, read as maximum and
 minimum library as above, and the flat routed block at the same corner with the same plain
 constraints and no derates. Every setup, hold, late clock-to-output and early clock-to-output arc
-of the models of fill-01 agrees with the flat block within 0.8 ps, against a tolerance of 2 ps.
+of the models of tree-03 agrees with the flat block within 0.5 ps, against a tolerance of 2 ps.
 The planted faults, a setup arc of ``dsp_valid`` and an early arc of ``sm_valid`` each moved by
 0.2 ns, fail the comparison at exactly those rows.
 
@@ -107,13 +111,15 @@ Release 1.0.1 handed over one model per corner, whose early clock-to-output arcs
 ones. A chip that timed hold on the block's outputs from those models read them too late by up to
 219 ps at slow, 139 ps typical and 102 ps fast (``s_axi_arready``), and by 128, 94 and 69 ps on
 ``sm_valid`` (eco-01). The early models of release 1.0.2 remove that error, so a chip that timed
-release 1.0.1 should time its hold paths from the block's outputs again.
+release 1.0.1 should time its hold paths from the block's outputs again. In tree-03 the early arcs
+come up to 128 ps before the late ones at slow (``s_axi_wready``), and up to 94 ps typical and
+70 ps fast (``s_axi_awready``).
 
 Outline and pins
 ================
 
 The die is 3780.00 x 945.00 um (3.5721 mm\ :sup:`2`), and the core is inset by 10.08 um in x and
-11.34 um in y. Signal pins are on Metal2 to Metal5.
+11.34 um in y (tree-03). Signal pins are on Metal2 to Metal5.
 
 .. list-table::
    :header-rows: 1
@@ -135,9 +141,9 @@ inputs could break the antenna rule in the chip's GDS while the block's own chec
 flow therefore gives every signal pin its areas after the abstract is written, summed from the
 final database and the kit's cell abstract and stated on the layer that the pin is drawn on. An
 input states ``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``, the gate area of the cell inputs on
-its net inside the block. In eco-01, for most inputs that is the port buffer or the hold delay
+its net inside the block. In tree-03, for most inputs that is the port buffer or the hold delay
 cell beside the pin, as for ``dsp_valid`` with 0.1092 um\ :sup:`2` of ``sg13g2_dlygate4sd3_1``,
-and for ``clk`` the buffers at the root of its tree with 2.1762 um\ :sup:`2`. The 27 unread
+and for ``clk`` the root buffer ``sg13g2_buf_16`` with 1.4508 um\ :sup:`2`. The 27 unread
 AXI inputs reach no cell and state 0. An output states ``ANTENNADIFFAREA``, the diffusion of its
 driver, as for ``sm_valid`` with 0.7086 um\ :sup:`2` of ``sg13g2_buf_1``, together with any diode on
 the net. ``test_mode`` also states the 32.2464 um\ :sup:`2` of its 16 diodes inside the block. The
@@ -150,19 +156,78 @@ Fill
 
 The block carries its own fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 inside its
 outline, and every one of those layers meets the kit's global and window density rules over the
-block (run fill-01). The fill stays 2 um inside the outline. The block draws nothing on TopMetal2.
+block (run tree-03). The fill stays 2 um inside the outline. The block draws nothing on TopMetal2.
+
+.. list-table:: Density with fill (``fill.rpt`` of ``eco/fill.py``, tree-03)
+   :header-rows: 1
+
+   * - layer
+     - global (%)
+     - global rule (%)
+     - lowest window (%)
+     - highest window (%)
+     - window rule (%)
+   * - Activ
+     - 37.10
+     - 35 to 55
+     - 35.72
+     - 38.38
+     - 25 to 65
+   * - GatPoly
+     - 23.14
+     - at least 15
+     - 21.84
+     - 25.93
+     - none
+   * - Metal1
+     - 43.60
+     - 35 to 60
+     - 41.98
+     - 46.98
+     - 25 to 75
+   * - Metal2
+     - 38.91
+     - 35 to 60
+     - 25.81
+     - 51.85
+     - 25 to 75
+   * - Metal3
+     - 40.18
+     - 35 to 60
+     - 26.82
+     - 54.34
+     - 25 to 75
+   * - Metal4
+     - 42.91
+     - 35 to 60
+     - 26.89
+     - 56.79
+     - 25 to 75
+   * - Metal5
+     - 47.86
+     - 35 to 60
+     - 36.07
+     - 58.57
+     - 25 to 75
+   * - TopMetal1
+     - 29.24
+     - 25 to 70
+     - 23.78
+     - 33.23
+     - none
 
 The chip must not add fill of its own on any layer below TopMetal2 inside the block's outline,
 and the abstract's obstructions keep its tools out. The chip's TopMetal2 straps and its TopMetal2
 fill over the block are the chip's, and the kit's TopMetal2 density rules are met by the chip
-over the die, since the block alone reads 0% there. The chip's fill on TopMetal2 keeps clear of
-the TopMetal1 supply straps' vias as its own rules require, and adds to no signal of the block,
-because the block routes no signal above Metal5.
+over the die, since the block alone reads 0% there (tree-03). The chip's fill on TopMetal2
+keeps clear of the TopMetal1 supply straps' vias as its own rules require, and adds to no signal
+of the block, because the block routes no signal above Metal5.
 
 The parasitics and models in the hand-off leave the fill out, as sign-off's extraction does.
-Taken as grounded metal, which overstates floating fill, the fill adds 0.61 fF to a signal net on
-average and leaves the block's own paths at +0.010 ns of setup and +0.038 ns of hold (fill-01,
-runs/fill-01.rst). The models' port arcs were not timed with fill.
+Taken as grounded metal, which overstates floating fill, the fill of release 1.0.2 added 0.61 fF
+to a signal net on average and left the block's own paths at +0.010 ns of setup and +0.038 ns of
+hold (run fill-01, section Timing bound of its run record). This bound was not measured again on
+release 1.1. The models' port arcs were not timed with fill.
 
 Supplies
 ========
@@ -170,8 +235,9 @@ Supplies
 VDD and VSS are the block pins on TopMetal1 straps that run north-south over the whole core, 4 um
 wide and 75.6 um apart for each net. The chip's TopMetal2 straps are expected to run east-west over
 the block and to join the TopMetal1 straps where they cross. The block draws nothing on TopMetal2.
-Static IR drop inside the block, fed at crossings every 150 um, is 0.038% on VSS and 0.038% on VDD
-at full load (sign-off, eco-01). That share of the 3% limit is the block's own, and the chip's drop adds to it.
+Static IR drop inside the block, fed at crossings every 150 um, is 0.085% on VSS and 0.058% on VDD
+at full load (sign-off, tree-03). That share of the 3% limit is the block's own, and the chip's drop
+adds to it.
 
 Clocks
 ======
@@ -181,10 +247,19 @@ edges aligned, ``ctrl_clk`` at half the rate. Paths between the two domains are 
 synchronous paths, so the chip must deliver both clocks to the block's pins with their edges
 aligned within the skew that its own clock plan allows for. Both trees are balanced to each other
 at the slow corner, and the SRAM clock pins are placed about 0.5 ns ahead of the ``clk`` registers.
-In eco-01 the ``clk`` registers spread over 0.546 ns at the slow corner, 0.348 ns typical and
-0.215 ns fast.
 
-.. list-table:: Insertion delay at the registers (``make check-final``, eco-01)
+``clk`` enters at its pin in the middle of the north edge and drives one ``sg13g2_buf_16`` beside
+the pin, the root of the block's distribution. The root drives three ``sg13g2_buf_16`` at the centre
+of the core, which drive a west spine, an east spine and a middle branch along the core's central
+band. The spines feed the units' root gates, the taps of the free-running registers and the four
+SRAM column taps, and the tree builder's subtrees lie only below them. The chip's tree must allow
+for the insertion delay of the table below at each corner, with the ``clk`` registers spread over
+0.355 ns at the slow corner, 0.211 ns typical and 0.191 ns fast (tree-03). The SRAM clock pins lead
+the ``clk`` register mean by 0.486 to 0.625 ns at the slow corner, 0.263 to 0.376 ns typical and
+0.123 to 0.219 ns fast. The ``ctrl_clk`` registers are balanced to the ``clk`` mean at the slow
+corner and spread over 0.183 ns at slow, 0.104 ns typical and 0.060 ns fast.
+
+.. list-table:: Insertion delay at the registers (``make check-final``, tree-03)
    :header-rows: 1
 
    * - clock
@@ -194,41 +269,40 @@ In eco-01 the ``clk`` registers spread over 0.546 ns at the slow corner, 0.348 n
      - maximum (ns)
    * - ``clk``
      - slow
-     - 3.461
-     - 3.678
-     - 4.007
+     - 2.351
+     - 2.487
+     - 2.706
    * - ``clk``
      - typical
-     - 2.181
-     - 2.333
-     - 2.529
+     - 1.484
+     - 1.578
+     - 1.694
    * - ``clk``
      - fast
-     - 1.472
-     - 1.570
-     - 1.687
+     - 0.982
+     - 1.058
+     - 1.173
    * - ``ctrl_clk``
      - slow
-     - 3.442
-     - 3.493
-     - 3.551
+     - 2.427
+     - 2.494
+     - 2.611
    * - ``ctrl_clk``
      - typical
-     - 2.167
-     - 2.200
-     - 2.236
+     - 1.508
+     - 1.556
+     - 1.612
    * - ``ctrl_clk``
      - fast
-     - 1.471
-     - 1.498
-     - 1.542
+     - 1.014
+     - 1.047
+     - 1.074
 
 The insertion delays count from the clock pin, with the 5% late derate of the constraints. The port
-budgets count from the mean arrival midway between early and late, which the sign-off of eco-01
-reads as 3.447 ns at slow, 2.180 ns typical and 1.463 ns fast for ``clk``, and 3.292, 2.070 and
-1.407 ns for ``ctrl_clk``. The chip's clock tree must allow for that latency at the block's clock
-pins. The SRAM clock pins of eco-01 are 0.476 to 0.677 ns ahead of the ``clk`` register mean at
-the slow corner (runs/eco-01.rst).
+budgets count from the mean arrival midway between early and late, which the sign-off of tree-03
+reads as 2.334 ns at slow, 1.476 ns typical and 0.987 ns fast for ``clk``, and 2.351, 1.464 and
+0.984 ns for ``ctrl_clk``. The chip's clock tree must allow for that latency at the block's clock
+pins.
 
 Interfaces
 ==========
@@ -276,11 +350,11 @@ synchronizer, and the wire from the pin is bounded by one period of its clock.
 The project's SDCs set each budget against the register nearest the tree's mean arrival through a
 helper of the sign-off tool. The hand-off SDCs are written from the database instead, so every port
 delay is a number against a named register clock pin (``-reference_pin``) and the files source
-nothing. In eco-01 the register is the one nearest the mean at all three corners at once
-(``u_fht.delay_stage[0].entry[13].channel[0].value_q[8]`` for ``clk`` and
-``u_axi_slave.s_axi_rdata[13]`` for ``ctrl_clk``). ``make eco-check-handoff-sdc`` times the block
-with both in each mode and corner, and finds the slacks of eco-01 within 4.6 ps, the gap between
-that choice and a one-corner session's (runs/eco-01.rst).
+nothing. In tree-03 the register is the one nearest the mean at all three corners at once
+(``u_user_table.g_entry[124].entry_programmed_expected[4]`` for ``clk`` and
+``u_axi_slave.req_wstrb[3]`` for ``ctrl_clk``). ``make tree-filled-check-handoff-sdc`` times the
+block with both in each mode and corner, and finds the slacks of tree-03 within 6.9 ps, the gap
+between that choice and a one-corner session's.
 
 Resets
 ======
@@ -317,7 +391,7 @@ Scan chains
 ===========
 
 The sixteen chains go from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk`` flops
-(508 or 509 each) and chain 15 the 134 ``ctrl_clk`` flops, 7,763 flops in all (eco-01). The four
+(508 or 509 each) and chain 15 the 134 ``ctrl_clk`` flops, 7,763 flops in all (tree-03). The four
 flops of the reset synchronizers are on no chain. Scan data enters each flop on ``SCD`` and leaves
 on ``Q``, and buffers and hold delay cells stand between some of them.
 
@@ -347,10 +421,10 @@ comment lines give the shift settings that the scan shift constraints hold, the 
 Power
 =====
 
-The figures of this section are from run eco-01 (``make eco-power``). At the typical corner
-(1.20 V, 25 C), with the typical parasitics and over one Walsh symbol of the testbench's runs on
-the final netlist, the standard cells draw 25.76 mW at full load, 3.24 mW at idle (12.6%, limit
-15%) and 8.93 mW with 128 finger slots active (34.6%, limit 40%). 99.0% of the 7,767 flops are
+The figures of this section are from run tree-03 (``make tree-filled-power``). At the typical
+corner (1.20 V, 25 C), with the typical parasitics and over one Walsh symbol of the testbench's runs
+on the final netlist, the standard cells draw 21.88 mW at full load, 1.53 mW at idle (7.0%, limit
+15%) and 6.67 mW with 128 finger slots active (30.5%, limit 40%). 99.0% of the 7,767 flops are
 behind clock gates (limit 90%). The SRAMs draw 0.41 mW at full load. The split below is in mW.
 
 .. list-table::
@@ -361,40 +435,47 @@ behind clock gates (limit 90%). The SRAMs draw 0.41 mW at full load. The split b
      - idle
      - 128 finger slots
    * - clock tree (buffers, inverters and clock gates)
-     - 10.9423
-     - 2.9211
-     - 4.9281
+     - 7.1493
+     - 1.2141
+     - 2.6996
    * - registers
-     - 8.8293
-     - 0.3044
-     - 2.4908
+     - 8.8405
+     - 0.3042
+     - 2.4934
    * - combinational logic
-     - 5.9744
+     - 5.8818
      - 0.0000
-     - 1.4921
+     - 1.4690
    * - leakage of the standard cells
-     - 0.0144
-     - 0.0142
-     - 0.0144
+     - 0.0129
+     - 0.0127
+     - 0.0129
    * - standard cells
-     - 25.7604
-     - 3.2398
-     - 8.9254
+     - 21.8845
+     - 1.5309
+     - 6.6749
    * - SRAMs
      - 0.4146
      - 0.0026
      - 0.0518
 
-At idle, 2.89 mW of the clock tree is drawn by the cells ahead of the clock gates: the trunk, the
-tree builder's delay buffers and the chains that balance the gated groups. The registers that
-still draw power are the 78 flops outside the gates (``u_regs``, ``u_axi_slave``, ``u_ingress``
-and the reset synchronizers). The reports name their run, eco-01.
+Against release 1.0.2 (run eco-01) the standard cells draw 3.88 mW less at full load, 1.71 mW less
+at idle and 2.25 mW less with 128 finger slots, almost all of it in the clock tree (10.94 to 7.15 mW
+at full load, 2.92 to 1.21 mW at idle), because the distribution described under Clocks replaces the
+tree builder's buffered trunk and its delay buffers. The registers, the logic and the SRAMs draw
+within 0.1 mW of what they drew in release 1.0.2.
 
-``make eco-power`` writes one report for each load into ``build/limpet_wdm_eco1/power``:
-``power_full.rpt``, ``power_idle.rpt`` and ``power_partial.rpt``. Each names its run, test, window,
-corner and parasitics, and gives the split above, the power of each unit with its SRAMs apart, and
-the two ratios and the share of gated flops against their limits. ``power_full.rpt`` also gives
-power and cell area by cell class. ``power.rpt`` holds the checks of all three loads.
+At idle, 1.19 mW of the clock tree is drawn by the cells ahead of the clock gates (the root buffer,
+the spines and their taps). The registers that still draw power are the 78 flops outside the gates
+(``u_regs``, ``u_axi_slave``, ``u_ingress`` and the reset synchronizers). The reports name their
+run, tree-03.
+
+``make tree-filled-power`` writes one report for each load into
+``build/limpet_wdm_tree1_fill1/power``: ``power_full.rpt``, ``power_idle.rpt`` and
+``power_partial.rpt``. Each names its run, test, window, corner and parasitics, and gives the split
+above, the power of each unit with its SRAMs apart, and the two ratios and the share of gated flops
+against their limits. ``power_full.rpt`` also gives power and cell area by cell class. ``power.rpt``
+holds the checks of all three loads.
 
 What the chip provides
 ======================

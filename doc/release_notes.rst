@@ -7,6 +7,87 @@ this repository from which one ``make signoff`` in a fresh clone, with an empty 
 rebuilds the database of a named run and ends with SIGNOFF PASS under the release bars. The run
 records under ``runs/`` give the causes, reports and figures behind each release.
 
+Release 1.1
+===========
+
+Release 1.1 is commit RELEASE11_COMMIT, the layout of run tree-03 (runs/tree-01-03.rst). It replaces
+release 1.0.2's clock tree with a distribution designed from the floorplan (Limpet-WDM
+Specification, section Clock tree) and keeps everything else of release 1.0.2: the RTL (frozen at
+commit 4505d87), constraints, floorplan, pins, power grid, fill method and sign-off bars. Release
+1.0.2 stays buildable from the same checkout (``make filled``, and ``make signoff RELEASE=1.0.2``).
+
+Clock distribution
+------------------
+
+``flow/clock_distribution.tcl`` takes the tree stage of the flow in its own build folder
+(``build/limpet_wdm_tree1``, ``make tree``). It places one root buffer beside the ``clk`` pin and
+three spine drivers at the centre of the core, hangs the 15 root gates on the spines, taps the free
+registers and the SRAM columns, and leaves the tool's builder only the subtrees below the taps and
+gates. Balancing chains stand behind a root gate as far as its enable slack allows. The placed
+database is release 1.0.2's flow up to its scan chains, unchanged.
+
+Trim and eco
+------------
+
+``eco/trim.tcl`` moves every gated group, leaf, register tap and SRAM column to the register mean on
+the routed database with sign-off's extraction (``build/limpet_wdm_tree1_trim``). Release 1.0.1's
+eco (``eco/eco1.tcl``) then runs twice, in ``build/limpet_wdm_tree1_eco1`` and
+``build/limpet_wdm_tree1_eco2``, the second round timing the first round's repairs on a fresh
+extraction. The fill of release 1.0.2 runs on that layout with its keep-out computed again from its
+own timing (``build/limpet_wdm_tree1_fill1``).
+
+Results
+-------
+
+.. list-table:: Release 1.1 (tree-03) against release 1.0.2 (eco-01)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.2
+     - release 1.1
+   * - standard-cell power at idle, typical corner (goal at most 2.0 mW)
+     - 3.24 mW (12.6%)
+     - 1.53 mW (7.0%)
+   * - with 128 finger slots (goal at most 8.0 mW)
+     - 8.93 mW (34.6%)
+     - 6.67 mW (30.5%)
+   * - at full load (goal at most 25.76 mW)
+     - 25.76 mW
+     - 21.88 mW
+   * - ``clk`` mean insertion delay at the slow corner (goal at most 2.5 ns)
+     - 3.678 ns
+     - 2.487 ns
+   * - ``clk`` register skew at the slow corner (goal at most 0.42 ns)
+     - 0.546 ns
+     - 0.355 ns
+   * - SRAM clock pins ahead of the register mean (goal 0.4 to 0.6 ns)
+     - 0.476 to 0.677 ns
+     - 0.486 to 0.625 ns, missed
+   * - hold delay cells (goal fewer than 1,000)
+     - 2,058
+     - 1,089, missed
+   * - worst setup slack, slow corner, sign-off
+     - +0.052 ns
+     - +0.020 ns
+   * - worst hold slack, sign-off
+     - +0.032 ns
+     - +0.030 ns
+
+Setup gives up 32 ps against release 1.0.2, on the admission cone of the user table, whose capture
+registers the trim moved earlier. The two missed goals stand in ``signoff/pending`` with their
+figures.
+
+Sign-off
+--------
+
+``signoff/limpet_wdm_tree1.toml`` is the release configuration. Its ``[frozen]`` table holds ports,
+pins, pin order, outline and logic to release 1.0.2's eco database, which ``make signoff`` rebuilds
+beside release 1.1. The netlist, clock tree, placement and base layers are left out, because the
+new tree changes every clock buffer and the hold repair that follows it, its cells move others
+in legalization, and every net is routed again. ``signoff/limpet_wdm_tree1_density.toml`` adds the
+kit's density rules. The goals of the release that its three attempts missed stand in
+``signoff/pending`` with their best figures, and ``make check-final`` reports them open.
+
 Release 1.0.2
 =============
 

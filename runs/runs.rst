@@ -209,6 +209,44 @@ Routing columns stay empty until a run reaches global routing.
      - 972,059
      - 52,064
      - `fill-01`_
+   * - tree-01
+     - f54da65 (the distribution script before its chains behind the root gates), on the placed
+       database of route-05's flow
+     - 2
+     - detailed routing and the flow's eco stage, power and own checks; not signed off
+     - +0.311 (the flow's eco stage, nominal extraction)
+     - 0
+     - -0.025 (fast, before the flow's eco stage repaired it)
+     - 0
+     - 0 router markers
+     - 933,727
+     - not kept
+     - `tree-01 to tree-03`_
+   * - tree-02
+     - 3d47c55, on the placed database of route-05's flow
+     - 2
+     - detailed routing and the flow's eco stage, power and own checks; not signed off
+     - +0.113 (the flow's eco stage, nominal extraction)
+     - 0
+     - -0.042 (fast, before the flow's eco stage repaired it)
+     - 0
+     - 0 router markers
+     - 923,316
+     - not kept
+     - `tree-01 to tree-03`_
+   * - tree-03
+     - TREE03_COMMIT, on the routed database of tree-02
+     - 2
+     - trim, two eco rounds, fill, GDS, views and the whole sign-off with the release bars:
+       TREE03_VERDICT
+     - +0.020 (sign-off, kit's Liberty), TREE03_PLATFORM_SETUP (platform's)
+     - 0
+     - +0.030 (sign-off, fast, kit's Liberty), TREE03_PLATFORM_HOLD (platform's)
+     - 0
+     - TREE03_DRC
+     - 926,291
+     - 51,792
+     - `tree-01 to tree-03`_
 
 Figures marked sign-off up to route-05 read the Liberty of the OpenROAD flow scripts' platform
 (revision 0.1.3), as release 1.0's sign-off did. The flow's own figures, and every figure of
@@ -223,6 +261,7 @@ the late and early models of fill-01 likewise (`fill-01`_).
 .. _route-05: route-05.rst
 .. _eco-01: eco-01.rst
 .. _fill-01: fill-01.rst
+.. _tree-01 to tree-03: tree-01-03.rst
 .. _views of route-04: views-route04.rst
 .. _place-01 and place-02: place-01-02.rst
 .. _route-01: route-01.rst

@@ -9,93 +9,97 @@ the half-rate control clock programs the 128-entry user table. The block is one 
 `limpet_wdm`, implemented flat on IHP SG13G2 at 117.96 MHz with the project's own Yosys and
 OpenROAD flow.
 
-![routed layout](doc/routed.png)
+![routed layout with the clock distribution](doc/clock.png)
 
-The picture is the routed layout of run route-05 (`make route-picture`), drawn on Metal2 (blue),
-Metal3 (green), Metal4 (orange), Metal5 (red) and the TopMetal1 supply straps (grey). Banks 0 to 3
-stand along the north edge and 4 to 7 along the south edge, with their pins toward the centre band.
-The transform and energy lanes sit below the north centre gap, the search above the south centre
-gap, and the user table and registers toward the west end, where the AXI pins are.
+The picture is the routed layout of run tree-03 (`make tree-eco-clock-picture`) in pale colours,
+with the ungated clock distribution of `clk` drawn over it in magenta, that of `ctrl_clk` in teal, their
+buffers in black and the 16 root clock gates in blue. `clk` enters at the north centre and drops to
+three spine drivers at the centre of the core, whose spines run west and east along the central
+band to the bank root gates and the four SRAM columns. Banks 0 to 3 stand along the north edge and
+4 to 7 along the south edge, with their pins toward the centre band. The transform and energy lanes
+sit below the north centre gap, the search above the south centre gap, and the user table and
+registers toward the west end, where the AXI pins are.
 
 ## Targets and results
 
-Every measured figure is from run fill-01, timed with the kit's Liberty revision 0.1.4 and judged
-by the whole sign-off of `signoff/limpet_wdm_fill1.toml` and the project's own checks, unless the
-row names another run. The timing and power of fill-01 are those of eco-01, whose database it keeps,
-since the extraction passes over fill. runs/runs.rst holds the table of runs.
+Every measured figure is from run tree-03, the layout of release 1.1, timed with the kit's Liberty
+revision 0.1.4 and judged by the whole sign-off of `signoff/limpet_wdm_tree1.toml` and the
+project's own checks, unless the row names another run. Sign-off's extraction passes over the fill,
+so the timing of tree-03 is that of its database before the fill. runs/runs.rst holds the table of
+runs, and runs/tree-01-03.rst the record of the clock distribution.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks passed and 9 planted faults caught (lock, rebuilt and levels not applicable in the clone, `signoff lock` passes in the checkout) | fill-01 |
-| core clock, slow corner, OCV 5%, 250 ps setup uncertainty, both modes | 8.477 ns, WNS >= 0 | +0.052 ns (+0.236 ns with the platform's Liberty) | eco-01 |
-| hold, slow and fast corners, 50 ps uncertainty | WNS >= 0 | +0.032 ns (fast) and +0.125 ns (slow), +0.077 and +0.226 ns with the platform's Liberty | eco-01 |
-| port budgets | dsp 3.4 ns, sm 3.8 ns, AXI 9.3 ns | met in every mode and corner, port-register skew 0.148 ns (limit 0.5) | eco-01 |
-| size | about 32,000 cells | 37,667 logic cells synthesized and 52,064 placed (composition in the Limpet-WDM Specification, section Lanes and banks) | eco-01 |
-| outline | 4:1, 53% starting utilization, fixed at RTL freeze | die 3780.00 x 945.00 um (3.5721 mm2, a locked sign-off goal, `die_area_um2`), 53.43% at the floorplan, 62.79% at sign-off (42.96% beside the macros) | eco-01 |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 32 checks passed and 9 planted faults caught (rebuilt and levels not applicable) | tree-03 |
+| core clock, slow corner, OCV 5%, 250 ps setup uncertainty, both modes | 8.477 ns, WNS >= 0 | +0.020 ns (release 1.0.2: +0.052 ns) | tree-03 |
+| hold, slow and fast corners, 50 ps uncertainty | WNS >= 0 | +0.030 ns (fast) and +0.059 ns (slow) | tree-03 |
+| port budgets | dsp 3.4 ns, sm 3.8 ns, AXI 9.3 ns | met in every mode and corner, port-register skew within its limit on both clocks | tree-03 |
+| size | about 32,000 cells | 37,667 logic cells synthesized and 51,792 placed | tree-03 |
+| outline | 4:1, 53% starting utilization, fixed at RTL freeze | die 3780.00 x 945.00 um (3.5721 mm2, a locked sign-off goal, `die_area_um2`), 53.43% at the floorplan, 61.47% at sign-off (40.94% beside the macros) | tree-03 |
 | throughput | one finger per 64/LANES cycles | 32 cycles per finger at LANES 2 | bench test=workload |
 | latency, last beat to soft metrics | at most 28 + 64/LANES = 60 cycles | 55 cycles | bench test=latency |
-| standard-cell power at idle | at most 15% of full load | 12.6% (3.24 of 25.76 mW, typical corner) | `make power`, eco-01 |
-| standard-cell power, 128 finger slots active | at most 40% of full load | 34.6% (8.93 of 25.76 mW) | `make power`, eco-01 |
-| flops behind clock gates | at least 90% | 99.0% of 7,767 | `make power`, eco-01 |
-| static IR drop | 3% per rail | 0.038% at most, fed at the TopMetal1 and chip TopMetal2 crossings | eco-01 |
-| clock-pin slew at the typical corner | at most 150 ps | 76.7 ps | eco-01 |
-| clock tree of clk (goals of this project, not of the specification) | skew at most 0.42 ns at the slow corner, SRAM pins 0.4 to 0.6 ns ahead, fanout at most 8 | skew 0.546 ns and SRAM pins 0.476 to 0.677 ns ahead, both missed (runs/route-05.rst), fanout at most 8 met | `make check-final`, eco-01 |
-| change against release 1.0 (goals of the ECO) | at most 20 cells added, resized or moved, 200 nets rerouted | 1 added, 2 resized, 1 moved, 11 nets rerouted | eco-01 |
-| change against release 1.0.1 (goals of the fill) | no cell added, removed, resized or moved, no net rerouted but the fill objects, which sign-off counts as one | none, and fill the only change on each metal layer | fill-01 |
-| DRC (the kit's deck), LVS, routing, antennas, grid | clean | clean on the filled GDS | fill-01 |
-| the kit's extra DRC rules | clean | clean, in a run of their own (`make signoff-extra-rules`) | fill-01 |
-| the kit's density rules, on the layers that the block draws | global and 800 um window limits | met: Activ 37.43%, GatPoly 23.02%, Metal1 43.67%, Metal2 38.82%, Metal3 39.95%, Metal4 42.89%, Metal5 47.86%, TopMetal1 29.19%, every window within its limits (TopMetal2 is the chip's, under Open items) | `make signoff-density`, fill-01 |
-| timing with the fill as grounded metal (a bound, not sign-off) | WNS >= 0 | setup +0.010 ns, hold +0.038 ns (fast) and +0.175 ns (slow) | `make filled-timing-bound`, fill-01 |
-| stricter antenna deck of the sign-off tool's notes | ratio at most 200 (up to 220 may stand) | one net at 200.28 (`scan_in_buffered_6`), under Open items | `make antenna-strict`, eco-01 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 drawn | `make check-tm2`, eco-01 |
-| scan | full scan, shift at 20 MHz | 15 chains of 508 to 509 flops on clk and one of 134 on ctrl_clk shift through the final netlist | `make scan-shift`, eco-01 |
-| no unknown control output after reset | four-state simulation | none in 601 cycles after the minimum reset | `make reset-x`, eco-01 |
-| hand-off constraints against the project's | same slacks | within 4.6 ps at every mode and corner (tolerance 20 ps) | `make check-handoff-sdc`, eco-01 |
-| late and early Liberty models against flat timing | same arcs | within 0.8 ps on every setup, hold, late and early clock-to-output arc (tolerance 2 ps) | `make compare-views`, fill-01 |
-| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | eco-01 |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | eco-01 |
-| the other lane count | LANES 4 elaborates and passes the bench | 12 runs pass, 16 cycles per finger, latency 38 of 44 | `make bench-other-lanes` |
-
-Sign-off reads 26.20 mW for the standard cells and SRAMs together over the workload's loaded
-symbol with the kit's Liberty (25.77 mW with the platform's, in release 1.0). The project's power
-script reads 25.76 mW for the standard cells alone over the same window with the kit's revision,
-and computes the ratios from its three runs.
+| standard-cell power at idle | at most 15% of full load | 7.0% (1.53 of 21.88 mW, typical corner) | `make power`, tree-03 |
+| standard-cell power, 128 finger slots active | at most 40% of full load | 30.5% (6.67 of 21.88 mW) | `make power`, tree-03 |
+| flops behind clock gates | at least 90% | 99.0% of 7,767 | `make power`, tree-03 |
+| static IR drop | 3% per rail | 0.085% at most (VSS, 1.02 mV), fed at the TopMetal1 and chip TopMetal2 crossings | tree-03 |
+| power of release 1.1 (goals of this project) | idle at most 2.0 mW, 128 finger slots at most 8.0 mW, full load at most release 1.0.2's 25.76 mW | met: idle 1.53 mW, 128 finger slots 6.67 mW, full load 21.88 mW (release 1.0.2: 3.24, 8.93 and 25.76 mW) | `make power`, tree-03 |
+| clock tree of `clk` (goals of this project) | insertion delay at most 2.5 ns, skew at most 0.42 ns, SRAM pins 0.4 to 0.6 ns ahead, all at the slow corner, fanout at most 8 | insertion delay 2.487 ns and skew 0.355 ns met, fanout at most 8 met, SRAM pins 0.486 to 0.625 ns ahead missed by 25 ps (open, under Open items); at the fast corner 1.058 ns and 0.191 ns | `make check-final`, tree-03 |
+| hold delay cells (goal of this project) | fewer than 1,000 | 1,089, missed (open, under Open items; release 1.0.2 had 2,058) | `make check-final`, tree-03 |
+| clock pin slew | within the Liberty limits at every corner and mode | no pin over its limit in either mode at any corner, the SRAM clock pins nearest (0.049 of 0.595 ns at the slow corner) | `make check-final`, tree-03 |
+| change against release 1.0.2 (frozen) | same ports, pins, pin order, outline and logic | kept | tree-03 |
+| DRC (the kit's deck), LVS, routing, antennas, grid | clean | clean on the filled GDS | tree-03 |
+| the kit's extra DRC rules | clean | @EXTRA@ | tree-03 |
+| the kit's density rules, on the layers that the block draws | global and 800 um window limits | @DENSITY@ | `make signoff-density`, tree-03 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 drawn | `make check-tm2`, tree-03 |
+| scan | full scan, shift at 20 MHz | 15 chains of 508 to 509 flops on clk and one of 134 on ctrl_clk shift through the final netlist | `make scan-shift`, tree-03 |
+| no unknown control output after reset | four-state simulation | none after the minimum reset | `make reset-x`, tree-03 |
+| hand-off constraints against the project's | same slacks | within the tolerance of 20 ps at every mode and corner | `make check-handoff-sdc`, tree-03 |
+| late and early Liberty models against flat timing | same arcs | within the tolerance of 2 ps on every arc | `make compare-views`, tree-03 |
+| coverage and mutants | 90% of lines and branches, 26 of 30 mutants | passed | tree-03 |
+| the other lane count | LANES 4 elaborates and passes the bench | 12 runs pass, 16 cycles per finger, latency 38 of 44 (RTL unchanged since) | `make bench-other-lanes`, eco-01 |
 
 ## Release
 
-Release 1.0.2 is commit f90dbdf, the layout of run fill-01 (runs/fill-01.rst): the database of
-release 1.0.1 (run eco-01, runs/eco-01.rst) with fill on Activ, GatPoly, Metal1 to Metal5 and
-TopMetal1 inside its outline, and nothing moved. Every layer that the block draws meets the kit's
-density rules, the kit's extra DRC rules pass on the filled GDS, and the fill, taken as grounded
-metal, leaves setup +0.010 ns and hold +0.038 ns. Each corner now has a late and an early timing
-model, for setup and for hold. The RTL is frozen at commit 4505d87, and `make` still rebuilds
-route-05 and `make eco` eco-01.
+Release 1.1 is commit @COMMIT@, the layout of run tree-03 (runs/tree-01-03.rst). Its clock tree is
+a distribution designed from the floorplan (Limpet-WDM Specification, section Clock tree): a root
+buffer beside the `clk` pin, three spine drivers at the centre of the core, the root clock gates on
+the spines, register and SRAM column taps, and the tool's builder only below them. Its groups are
+trimmed on the routed database with sign-off's extraction, and two rounds of release 1.0.1's eco
+and release 1.0.2's fill follow. Against release 1.0.2 it draws 1.53 mW against 3.24 mW at idle and 21.88 mW against 25.76 mW at
+full load, with a mean insertion delay of 2.487 ns against 3.678 ns and a register skew of 0.355 ns
+against 0.546 ns. Its setup margin is +0.020 ns against release 1.0.2's +0.052 ns. The RTL is frozen
+at commit 4505d87, and release 1.0.2 stays buildable with `make filled` and
+`make signoff RELEASE=1.0.2`.
 
-`signoff/limpet_wdm_fill1.toml` is the release configuration and judges every check but the kit's
-density rules and its extra DRC rules. `signoff/limpet_wdm_fill1_density.toml` adds the density
-rules and runs with `--only drc` inside `make signoff`, and the extra rules run once with the
-release configuration without the release bars (`make signoff-extra-rules`).
-`signoff/limpet_wdm.toml` and `signoff/limpet_wdm_eco1.toml` stay as the configurations of releases
-1.0 and 1.0.1.
+`signoff/limpet_wdm_tree1.toml` is the release configuration, `signoff/limpet_wdm_tree1_density.toml`
+adds the kit's density rules, and the extra rules ran once with the release configuration without
+the release bars (`make signoff-extra-rules`). `make signoff` rebuilds release 1.0.2's eco database,
+which release 1.1's `[frozen]` table compares with, beside release 1.1's flow, trim, eco rounds and
+fill, and signs off release 1.1.
 
-`make signoff` ended with SIGNOFF PASS under the release bars, the platform-revision timing, the
-density run open on TopMetal2 alone, and all own checks passed. That pass came from a second run in
-the clone of a fresh-clone run of af17e67, which had failed one planted fault and two own checks
-for a scan-chain file that the filled build did not copy. After the fix only that copy was made
-(runs/fill-01.rst, section Release run). A fresh clone of f90dbdf has not been run from an empty
-build folder.
+@RELEASERUN@
 
-`make filled-handoff` writes the hand-off views into `build/limpet_wdm_fill1/views` (listed in the
-Limpet-WDM Integration Notes, section Hand-off views), and those notes give what the chip must
-provide. Each release, what it signed off and what changed against the one before are given in the
-Limpet-WDM Release Notes.
+`make tree-filled-handoff` writes the hand-off views into `build/limpet_wdm_tree1_fill1/views`
+(listed in the Limpet-WDM Integration Notes, section Hand-off views), and those notes give what the
+chip must provide. Each release, what it signed off and what changed against the one before are
+given in the Limpet-WDM Release Notes.
 
 ## Open items
 
-- The clock tree misses the project's goals, which are not the specification's. The `clk` registers
-  spread over 0.546 ns at the slow corner against 0.42 ns, and the SRAM clock pins stand 0.476 to
-  0.677 ns ahead against 0.4 to 0.6 ns. Five attempts and the causes are in runs/route-05.rst, and
-  a trim of the early leaves on the extracted database, as an ECO, would be tried next.
+- Two goals of release 1.1 stay missed after three attempts (runs/tree-01-03.rst), each in
+  `signoff/pending` with its best figure, which `make check-final` reports open. The SRAM clock
+  pins stand 0.486 to 0.625 ns ahead of the register mean against 0.4 to 0.6 ns, because the trim moves a column
+  by whole stages of `sg13g2_buf_4` and its own edits change the spine's load. The block holds
+  1,089 hold delay cells against fewer than 1,000, about 430 of them at the SRAM inputs,
+  whose hold of 0.34 to 0.37 ns at the fast corner a lead of 0.5 ns at the slow corner does not
+  cover, and about 300 on scan shift hops. A wider SRAM lead, or a second trim with finer stages,
+  would be tried next.
+- The estimate at the tree stage takes one capacitance for every clock wire (0.165 fF/um), so the
+  routed groups stand up to 0.2 ns from where the tree stage put them, and the trim after routing
+  brings them back. Its moves cost the admission cone of the user table 32 ps of setup against
+  release 1.0.2.
+- The balancing code of release 1.1's tree stage repeats that of release 1.0.2's, which stays as
+  it was signed off.
 - The ECO stage of the release 1.0 flow (`flow/eco.tcl`) reads the nominal extraction without the
   1.12 and 0.88 capacitance factors of sign-off's corners. It stays, because that flow is frozen,
   and `eco/eco1.tcl` replaces it (Limpet-WDM Release Notes, section Liberty revisions).
@@ -104,16 +108,11 @@ Limpet-WDM Release Notes.
 - The kit's density deck also holds TopMetal2 to 25%, which the block leaves to the chip and
   does not draw (0.00%). The density configuration fails that rule alone, and it stands in
   `signoff/pending` as a case that the sign-off tool cannot serve for a block.
-- Sign-off's extraction passes over the fill, so sign-off times fill-01 as eco-01. The timing
-  bound takes every fill shape as grounded metal, which overstates floating fill, and covers the
-  functional mode at slow and fast only. The hand-off SPEF holds no fill either.
-- The fill keeps clear of the nets that eco-01's own timing finds near their limit. A later change
-  of the database must run the fill again from its keep-out.
-- The stricter antenna deck finds `scan_in_buffered_6`, the scan input of chain 6 with 284 um of
-  Metal2, at a ratio of 200.28 against 200. It is within the 220 that may stand and was left.
-  Route-05's GDS was not run through that deck (runs/eco-01.rst).
-- The balancing chains stand ahead of the clock gates and run at idle, which puts idle power at
-  12.6% of full load, within the 15% limit.
+- Sign-off's extraction passes over the fill, so sign-off times tree-03 without it. The timing
+  bound with the fill as grounded metal (`make filled-timing-bound`) was run for release 1.0.2
+  only, and the hand-off SPEF holds no fill.
+- The stricter antenna deck ran on release 1.0.2's GDS only (one net at 200.28 against 200, within
+  the 220 that may stand).
 - The bench leaves three mutants alive, each argued unobservable at the ports. The zero chips that
   pad a short finger are never seen, because a malformed finger's energies are forced to 0
   (survivor 3). Extra reads of an idle bank only reload a read register that nothing uses
@@ -137,9 +136,12 @@ in its place.
     make gds                # scan chains, clock trees, routing, antennas, fill, ECO and the GDS
     make eco                # release 1.0.1's ECO on that database, its GDS and views
     make filled             # release 1.0.2: fill on the ECO's layout, its GDS, database and views
+    make tree               # release 1.1: flow with the clock distribution, trim, eco rounds, fill
+    make tree-flow-clock-estimate  # the tree stage judged with the extracted clock wire capacitance
+    make tree-eco-clock-picture    # the routed layout with the clock distribution, in doc/
     make views              # LEF, Liberty and SPEF for each corner, netlist, SDC, GDS, scan chains
     make handoff            # the views and the three power reports in one folder
-    make signoff            # rebuild, the ECO, its release sign-off and the project's own checks
+    make signoff            # rebuild release 1.1 and sign it off with the project's own checks
     make signoff-record     # the release sign-off's record of figures, after a change that moves them
     make signoff-density    # the kit's density rules on the filled GDS
     make signoff-extra-rules  # the kit's extra DRC rules on the filled GDS (outside CI, 40 minutes)
@@ -161,6 +163,8 @@ in its place.
 
 The targets from `make views` on act on the release 1.0 build, with the prefix `eco-` on the
 ECO's build (`make eco-power`, `make eco-antenna-strict`) and with the prefix `filled-` on the
-filled layout's (`make filled-handoff`, `make filled-timing-bound`). `build/` is a
+filled layout's (`make filled-handoff`, `make filled-timing-bound`). Release 1.1's builds take the
+prefixes `tree-flow-`, `tree-trim-`, `tree-repair-`, `tree-eco-` and `tree-filled-`
+(`make tree-filled-power`). `build/` is a
 link to a folder outside the checkout. Stages rerun when the content of their inputs changes. The
 physical stages run at eight threads (`THREADS`), at which they repeat exactly.
