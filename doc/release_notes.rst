@@ -10,7 +10,7 @@ records under ``runs/`` give the causes, reports and figures behind each release
 Release 1.1
 ===========
 
-Release 1.1 is commit RELEASE11_COMMIT, the layout of run tree-03 (runs/tree-01-03.rst). It replaces
+Release 1.1 is commit 0cd827c, the layout of run tree-03 (runs/tree-01-03.rst). It replaces
 release 1.0.2's clock tree with a distribution designed from the floorplan (Limpet-WDM
 Specification, section Clock tree) and keeps everything else of release 1.0.2: the RTL (frozen at
 commit 4505d87), constraints, floorplan, pins, power grid, fill method and sign-off bars. Release
@@ -86,7 +86,8 @@ beside release 1.1. The netlist, clock tree, placement and base layers are left 
 new tree changes every clock buffer and the hold repair that follows it, its cells move others
 in legalization, and every net is routed again. ``signoff/limpet_wdm_tree1_density.toml`` adds the
 kit's density rules. The goals of the release that its three attempts missed stand in
-``signoff/pending`` with their best figures, and ``make check-final`` reports them open.
+``signoff/pending`` with their best figures, and ``make check-final`` reports them open. The
+release run is recorded in runs/tree-01-03.rst (section Release run).
 
 Release 1.0.2
 =============

@@ -235,15 +235,15 @@ Routing columns stay empty until a run reaches global routing.
      - not kept
      - `tree-01 to tree-03`_
    * - tree-03
-     - TREE03_COMMIT, on the routed database of tree-02
+     - 0cd827c, on the routed database of tree-02
      - 2
      - trim, two eco rounds, fill, GDS, views and the whole sign-off with the release bars:
-       TREE03_VERDICT
-     - +0.020 (sign-off, kit's Liberty), TREE03_PLATFORM_SETUP (platform's)
+       SIGNOFF PASS in a fresh clone
+     - +0.020 (sign-off, kit's Liberty), +0.183 (platform's)
      - 0
-     - +0.030 (sign-off, fast, kit's Liberty), TREE03_PLATFORM_HOLD (platform's)
+     - +0.030 (sign-off, fast, kit's Liberty), +0.053 (platform's)
      - 0
-     - TREE03_DRC
+     - 0 (the kit's deck), density met but on TopMetal2, which is the chip's; extra rules not run to their end
      - 926,291
      - 51,792
      - `tree-01 to tree-03`_

@@ -254,7 +254,7 @@ result, resized 2 cells and added 5 delay cells for hold, and sign-off read +0.0
 Sign-off
 --------
 
-The whole sign-off of the release build with the release bars (``signoff/limpet_wdm_tree1.toml``,
+The whole sign-off of the working build of the release with the release bars (``signoff/limpet_wdm_tree1.toml``,
 ``--release``) ended::
 
     PASS  clocks       16 of 16 items passed
@@ -269,7 +269,22 @@ hold +0.030 ns at the fast corner and +0.059 ns at the slow corner, port skew 0.
 0.085%, lines 100% and branches 99.1% covered, 29 of 30 mutants caught. The project's 15 own checks
 passed, with the SRAM lead and the hold delay cells reported open at their pending figures.
 
-RELEASE_RUN_SECTION
+Release run
+-----------
+
+A fresh clone of 0cd827c with an empty build folder ran ``make signoff`` from 18:05 to 19:54
+(108 minutes)::
+
+    SIGNOFF PASS limpet_wdm_tree1: 31 passed; not applicable: lock, rebuilt, levels
+    make signoff: the sign-off command and the own checks passed
+
+The platform-revision timing passed (setup +0.183 ns, hold +0.053 ns), the density run was open on
+TopMetal2 alone, and all 15 own checks passed. The clone's DEF of the second eco round equals the
+working build's, and so does its rebuild of release 1.0.2's eco database. Three earlier fresh-clone
+runs of release 1.1 were stopped before their sign-off, each when the working build showed a fault
+that they would have met (section Builds of tree-03). The kit's extra DRC rules were started on the
+final GDS and had not ended when this record was written.
+
 
 Not checked
 -----------

@@ -30,10 +30,10 @@ runs, and runs/tree-01-03.rst the record of the clock distribution.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 32 checks passed and 9 planted faults caught (rebuilt and levels not applicable) | tree-03 |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS in a fresh clone, 31 checks passed and 9 planted faults caught (lock, rebuilt and levels not applicable in the clone, `signoff lock` passes in the checkout) | tree-03 |
 | core clock, slow corner, OCV 5%, 250 ps setup uncertainty, both modes | 8.477 ns, WNS >= 0 | +0.020 ns (release 1.0.2: +0.052 ns) | tree-03 |
 | hold, slow and fast corners, 50 ps uncertainty | WNS >= 0 | +0.030 ns (fast) and +0.059 ns (slow) | tree-03 |
-| port budgets | dsp 3.4 ns, sm 3.8 ns, AXI 9.3 ns | met in every mode and corner, port-register skew within its limit on both clocks | tree-03 |
+| port budgets | dsp 3.4 ns, sm 3.8 ns, AXI 9.3 ns | met in every mode and corner, port-register skew 0.107 ns (limit 0.5) | tree-03 |
 | size | about 32,000 cells | 37,667 logic cells synthesized and 51,792 placed | tree-03 |
 | outline | 4:1, 53% starting utilization, fixed at RTL freeze | die 3780.00 x 945.00 um (3.5721 mm2, a locked sign-off goal, `die_area_um2`), 53.43% at the floorplan, 61.47% at sign-off (40.94% beside the macros) | tree-03 |
 | throughput | one finger per 64/LANES cycles | 32 cycles per finger at LANES 2 | bench test=workload |
@@ -48,25 +48,26 @@ runs, and runs/tree-01-03.rst the record of the clock distribution.
 | clock pin slew | within the Liberty limits at every corner and mode | no pin over its limit in either mode at any corner, the SRAM clock pins nearest (0.049 of 0.595 ns at the slow corner) | `make check-final`, tree-03 |
 | change against release 1.0.2 (frozen) | same ports, pins, pin order, outline and logic | kept | tree-03 |
 | DRC (the kit's deck), LVS, routing, antennas, grid | clean | clean on the filled GDS | tree-03 |
-| the kit's extra DRC rules | clean | @EXTRA@ | tree-03 |
-| the kit's density rules, on the layers that the block draws | global and 800 um window limits | @DENSITY@ | `make signoff-density`, tree-03 |
+| the kit's extra DRC rules | clean | not run on release 1.1 before this landing: the run on its final GDS had not ended (release 1.0.2's GDS passed them, fill-01); under Open items | tree-03 |
+| the kit's density rules, on the layers that the block draws | global and 800 um window limits | met: Activ 37.10%, GatPoly 23.14%, Metal1 43.60%, Metal2 38.91%, Metal3 40.18%, Metal4 42.91%, Metal5 47.86%, TopMetal1 29.24%, every window within its limits (TopMetal2 is the chip's, under Open items) | `make signoff-density`, tree-03 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 drawn | `make check-tm2`, tree-03 |
 | scan | full scan, shift at 20 MHz | 15 chains of 508 to 509 flops on clk and one of 134 on ctrl_clk shift through the final netlist | `make scan-shift`, tree-03 |
 | no unknown control output after reset | four-state simulation | none after the minimum reset | `make reset-x`, tree-03 |
 | hand-off constraints against the project's | same slacks | within the tolerance of 20 ps at every mode and corner | `make check-handoff-sdc`, tree-03 |
 | late and early Liberty models against flat timing | same arcs | within the tolerance of 2 ps on every arc | `make compare-views`, tree-03 |
-| coverage and mutants | 90% of lines and branches, 26 of 30 mutants | passed | tree-03 |
+| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | tree-03 |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | tree-03 |
 | the other lane count | LANES 4 elaborates and passes the bench | 12 runs pass, 16 cycles per finger, latency 38 of 44 (RTL unchanged since) | `make bench-other-lanes`, eco-01 |
 
 ## Release
 
-Release 1.1 is commit @COMMIT@, the layout of run tree-03 (runs/tree-01-03.rst). Its clock tree is
+Release 1.1 is commit 0cd827c, the layout of run tree-03 (runs/tree-01-03.rst). Its clock tree is
 a distribution designed from the floorplan (Limpet-WDM Specification, section Clock tree): a root
 buffer beside the `clk` pin, three spine drivers at the centre of the core, the root clock gates on
 the spines, register and SRAM column taps, and the tool's builder only below them. Its groups are
 trimmed on the routed database with sign-off's extraction, and two rounds of release 1.0.1's eco
-and release 1.0.2's fill follow. Against release 1.0.2 it draws 1.53 mW against 3.24 mW at idle and 21.88 mW against 25.76 mW at
-full load, with a mean insertion delay of 2.487 ns against 3.678 ns and a register skew of 0.355 ns
+and release 1.0.2's fill follow. Against release 1.0.2 it draws 1.53 mW against 3.24 mW at idle
+and 21.88 mW against 25.76 mW at full load, with a mean insertion delay of 2.487 ns against 3.678 ns and a register skew of 0.355 ns
 against 0.546 ns. Its setup margin is +0.020 ns against release 1.0.2's +0.052 ns. The RTL is frozen
 at commit 4505d87, and release 1.0.2 stays buildable with `make filled` and
 `make signoff RELEASE=1.0.2`.
@@ -77,7 +78,7 @@ the release bars (`make signoff-extra-rules`). `make signoff` rebuilds release 1
 which release 1.1's `[frozen]` table compares with, beside release 1.1's flow, trim, eco rounds and
 fill, and signs off release 1.1.
 
-@RELEASERUN@
+A fresh clone of 0cd827c with an empty build folder ran `make signoff` from 18:05 to 19:54 (108 minutes) and ended with SIGNOFF PASS under the release bars (31 checks passed, 9 planted faults caught), the platform-revision timing passed (setup +0.183 ns, hold +0.053 ns), the density run open on TopMetal2 alone, and all 15 own checks passed. Its layout equals the working build's, whose DEF it matches. Three earlier fresh-clone runs of release 1.1 were stopped before their sign-off, each when the working build showed a fault that they would have met (runs/tree-01-03.rst, section Builds of tree-03).
 
 `make tree-filled-handoff` writes the hand-off views into `build/limpet_wdm_tree1_fill1/views`
 (listed in the Limpet-WDM Integration Notes, section Hand-off views), and those notes give what the
@@ -111,6 +112,9 @@ given in the Limpet-WDM Release Notes.
 - Sign-off's extraction passes over the fill, so sign-off times tree-03 without it. The timing
   bound with the fill as grounded metal (`make filled-timing-bound`) was run for release 1.0.2
   only, and the hand-off SPEF holds no fill.
+- The kit's extra DRC rules were started on release 1.1's final GDS with the release configuration
+  (`make signoff-extra-rules`) and had not ended at this landing, so release 1.1 has no result of
+  them yet. Release 1.0.2's filled GDS passed them.
 - The stricter antenna deck ran on release 1.0.2's GDS only (one net at 200.28 against 200, within
   the 220 that may stand).
 - The bench leaves three mutants alive, each argued unobservable at the ports. The zero chips that
