@@ -474,12 +474,12 @@ tree-filled-%:
 # release 1.2: spare cells for metal-only ecos, placed into release 1.1's routed database
 # and routed to their tie cells, with the fill on the result
 SPARE ?= spare1
-SPARE_RUN ?= spare-01
+SPARE_RUN ?= spare-03
 SPARE_BUILD := build/$(DESIGN)_$(SPARE)
 SPARE_FILL_BUILD := $(SPARE_BUILD)_$(FILL)
 SPARE_MAKE = $(MAKE) BUILD=$(SPARE_BUILD) ECO_BASE=$(TREE_ECO_BUILD) ECO=spare RELEASE_SETTINGS=flow/settings_tree.tcl \
   RUN=$(SPARE_RUN) TREE_GOALS=1
-SPARE_FILL_MAKE = $(MAKE) BUILD=$(SPARE_FILL_BUILD) FILL_BASE=$(SPARE_BUILD) RELEASE_BASE=$(TREE_BUILD) \
+SPARE_FILL_MAKE = $(MAKE) BUILD=$(SPARE_FILL_BUILD) KEEPOUT_PATHS=1000 FILL_BASE=$(SPARE_BUILD) RELEASE_BASE=$(TREE_BUILD) \
   RELEASE_SETTINGS=flow/settings_tree.tcl RUN=$(SPARE_RUN) TREE_GOALS=1
 spare:
 	$(TREE_MAKE) gds
@@ -504,7 +504,7 @@ TRIAL_BUILD := build/$(DESIGN)_$(TRIAL)
 TRIAL_FILL_BUILD := $(TRIAL_BUILD)_$(FILL)
 TRIAL_MAKE = $(MAKE) BUILD=$(TRIAL_BUILD) ECO_BASE=$(SPARE_BUILD) ECO=metal RELEASE_SETTINGS=flow/settings_tree.tcl \
   RUN=$(TRIAL_RUN) TREE_GOALS=1
-TRIAL_FILL_MAKE = $(MAKE) BUILD=$(TRIAL_FILL_BUILD) FILL_BASE=$(TRIAL_BUILD) RELEASE_BASE=$(TREE_BUILD) \
+TRIAL_FILL_MAKE = $(MAKE) BUILD=$(TRIAL_FILL_BUILD) KEEPOUT_PATHS=1000 FILL_BASE=$(TRIAL_BUILD) RELEASE_BASE=$(TREE_BUILD) \
   RELEASE_SETTINGS=flow/settings_tree.tcl RUN=$(TRIAL_RUN) TREE_GOALS=1
 TRIAL_SIGNOFF := signoff run signoff/$(DESIGN)_$(TRIAL).toml -D previous=$(SPARE_FILL_BUILD)
 TRIAL_CHECKS := logic,timing,decks,placement,macros,grid,routing,antenna

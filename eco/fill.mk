@@ -8,12 +8,16 @@ $(BUILD)/scan_chains.rpt: $(RELEASE_BASE)/scan_chains.rpt
 	@mkdir -p $(@D)
 	cp $< $@
 
-# wires that the fill keeps clear of, from the eco's timing with its own parasitics
+# wires that the fill keeps clear of, from the eco's timing with its own parasitics. releases
+# 1.0.2 and 1.1 took the worst 20 paths of each endpoint. the user table's arrival counts each
+# end hundreds of paths within the keep-out's slack, through nets that the worst 20 miss, and
+# release 1.2 takes up to 1000.
+KEEPOUT_PATHS ?= 20
 $(STAMPS)/fill_keepout.hash: FORCE
-	$(call stamp,eco/fill_keepout.tcl $(COMMON) $(FUNC_SDC) $(FILL_BASE)/final.odb $(FILL_BASE)/views/limpet_wdm_slow.spef $(FILL_BASE)/views/limpet_wdm_fast.spef,)
+	$(call stamp,eco/fill_keepout.tcl $(COMMON) $(FUNC_SDC) $(FILL_BASE)/final.odb $(FILL_BASE)/views/limpet_wdm_slow.spef $(FILL_BASE)/views/limpet_wdm_fast.spef,$(KEEPOUT_PATHS))
 $(BUILD)/fill_keepout.txt.gz: $(STAMPS)/fill_keepout.hash
 	@mkdir -p $(LOGS)
-	KEEPOUT_ODB=$(FILL_BASE)/final.odb KEEPOUT_VIEWS=$(FILL_BASE)/views KEEPOUT_SHAPES=$@ \
+	KEEPOUT_ODB=$(FILL_BASE)/final.odb KEEPOUT_VIEWS=$(FILL_BASE)/views KEEPOUT_SHAPES=$@ KEEPOUT_PATHS=$(KEEPOUT_PATHS) \
 	  $(OPENROAD) eco/fill_keepout.tcl > $(LOGS)/fill_keepout.log 2>&1 || { rm -f $@; tail -5 $(LOGS)/fill_keepout.log; exit 1; }
 	grep '^keep-out:' $(LOGS)/fill_keepout.log
 

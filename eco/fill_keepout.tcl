@@ -13,12 +13,12 @@ set block [ord::get_db_block]
 # nets kept clear of fill
 # fill next to a wire adds to its capacitance. the timing bound with fill everywhere took up
 # to 0.10 ns of setup slack off a path, so every net of the paths within 0.25 ns of their limit
-# at the slow corner, up to 20 paths an endpoint, keeps the fill away, and so does every clock
-# net, whose delay sets skew and hold.
+# at the slow corner keeps the fill away, and so does every clock net, whose delay sets skew and
+# hold. the paths taken at each endpoint are the worst KEEPOUT_PATHS (see eco/fill.mk).
 set setup_limit 0.25
 set protected {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
-    -endpoint_path_count 20 -slack_max $setup_limit] {
+    -endpoint_path_count $::env(KEEPOUT_PATHS) -slack_max $setup_limit] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     set net [[sta::sta_to_db_pin $pin] getNet]
