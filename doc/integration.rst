@@ -161,9 +161,9 @@ Fill
 
 The block carries its own fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 inside its
 outline, and every one of those layers meets the kit's global and window density rules over the
-block (run tree-03). The fill stays 2 um inside the outline. The block draws nothing on TopMetal2.
+block (run spare-03). The fill stays 2 um inside the outline. The block draws nothing on TopMetal2.
 
-.. list-table:: Density with fill (``fill.rpt`` of ``eco/fill.py``, tree-03)
+.. list-table:: Density with fill (``fill.rpt`` of ``eco/fill.py``, spare-03)
    :header-rows: 1
 
    * - layer
@@ -173,51 +173,51 @@ block (run tree-03). The fill stays 2 um inside the outline. The block draws not
      - highest window (%)
      - window rule (%)
    * - Activ
-     - 37.10
+     - 37.15
      - 35 to 55
-     - 35.72
-     - 38.38
+     - 35.75
+     - 38.44
      - 25 to 65
    * - GatPoly
-     - 23.14
+     - 23.08
      - at least 15
-     - 21.84
-     - 25.93
+     - 21.77
+     - 25.89
      - none
    * - Metal1
-     - 43.60
+     - 43.50
      - 35 to 60
-     - 41.98
-     - 46.98
+     - 41.65
+     - 46.96
      - 25 to 75
    * - Metal2
-     - 38.91
+     - 38.69
      - 35 to 60
-     - 25.81
-     - 51.85
+     - 25.12
+     - 51.82
      - 25 to 75
    * - Metal3
-     - 40.18
+     - 40.06
      - 35 to 60
-     - 26.82
-     - 54.34
+     - 26.39
+     - 54.32
      - 25 to 75
    * - Metal4
-     - 42.91
+     - 42.77
      - 35 to 60
-     - 26.89
-     - 56.79
+     - 26.58
+     - 56.75
      - 25 to 75
    * - Metal5
-     - 47.86
+     - 47.82
      - 35 to 60
-     - 36.07
+     - 35.93
      - 58.57
      - 25 to 75
    * - TopMetal1
-     - 29.24
+     - 29.04
      - 25 to 70
-     - 23.78
+     - 22.84
      - 33.23
      - none
 
@@ -229,10 +229,12 @@ keeps clear of the TopMetal1 supply straps' vias as its own rules require, and a
 of the block, because the block routes no signal above Metal5.
 
 The parasitics and models in the hand-off leave the fill out, as sign-off's extraction does.
-Taken as grounded metal, which overstates floating fill, the fill of release 1.0.2 added 0.61 fF
-to a signal net on average and left the block's own paths at +0.010 ns of setup and +0.038 ns of
-hold (run fill-01, section Timing bound of its run record). This bound was not measured again on
-release 1.1. The models' port arcs were not timed with fill.
+Taken as grounded metal, which overstates floating fill, the fill of release 1.2 adds 0.60 fF to a
+signal net on average and leaves the block's own paths at +0.016 ns of setup at the slow corner
+and +0.028 ns of hold at the fast corner, against +0.033 and +0.030 ns without it (run spare-03,
+``make spare-filled-timing-bound``). The fill keeps clear of the clock nets and of the nets of the
+paths within 0.25 ns of their setup limit. Release 1.1's fill gave -0.006 ns of setup in the same
+bound. The models' port arcs were not timed with fill.
 
 Supplies
 ========

@@ -11,7 +11,7 @@ Release 1.2
 ===========
 
 Release 1.2 is not yet declared: its fresh-clone ``make signoff`` has not run to its end, and
-release 1.1 stays current until it has. It is the layout of run spare-01 (runs/spare-01-02.rst),
+release 1.1 stays current until it has. It is the layout of run spare-01 (runs/spare-01-03.rst),
 release 1.1's routed database with 624 spare cells for metal-only ECOs, four cells of the user
 table's admission paths sized up in place for the fill, and the fill laid again. No cell of release 1.1 moves, and the RTL,
 constraints, floorplan, pins, power grid, clock tree and sign-off bars are release 1.1's. Releases

@@ -250,7 +250,7 @@ Routing columns stay empty until a run reaches global routing.
    * - spare-01
      - 7847418, on the routed database of tree-03
      - 2
-     - sizing for the fill, 624 spare cells, fill, GDS, views; release 1.2
+     - sizing for the fill, 624 spare cells, fill, GDS, views; its fill replaced in spare-03
      - +0.033 (sign-off, kit's Liberty); -0.005 with the fill as grounded metal
      - 0
      - +0.030 (sign-off, fast)
@@ -258,7 +258,7 @@ Routing columns stay empty until a run reaches global routing.
      - 0 router markers
      - 937,535
      - 52,656 (864 spare and tie cells)
-     - `spare-01 and spare-02`_
+     - `spare-01 to spare-03`_
    * - spare-02
      - working tree of 1b6471e
      - 2
@@ -270,7 +270,19 @@ Routing columns stay empty until a run reaches global routing.
      - 0 router markers
      - 937,557
      - not kept
-     - `spare-01 and spare-02`_
+     - `spare-01 to spare-03`_
+   * - spare-03
+     - 1536fd0, on the routed database of spare-01
+     - 2
+     - fill kept clear of the nets of up to 1000 paths an endpoint, GDS, views
+     - +0.033 (sign-off's extraction, as spare-01); +0.016 with the fill as grounded metal
+     - 0
+     - +0.030 (sign-off, fast)
+     - 0
+     - density met but on TopMetal2, which is the chip's
+     - as spare-01
+     - as spare-01
+     - `spare-01 to spare-03`_
    * - trial-01
      - 7847418, on the routed database of spare-01
      - 2
@@ -298,7 +310,7 @@ the late and early models of fill-01 likewise (`fill-01`_).
 .. _eco-01: eco-01.rst
 .. _fill-01: fill-01.rst
 .. _tree-01 to tree-03: tree-01-03.rst
-.. _spare-01 and spare-02: spare-01-02.rst
+.. _spare-01 to spare-03: spare-01-03.rst
 .. _trial-01: trial-01.rst
 .. _views of route-04: views-route04.rst
 .. _place-01 and place-02: place-01-02.rst

@@ -131,4 +131,6 @@ Not checked
 
 The trial adds no register, so the hand-joined spare flop was not tried. The patch reused none of
 the layout's existing nets beyond its inputs, so it took three spare cells where an inverter and a
-NOR2 on the existing ``s_axi_arready`` net would have served. The trial ran once, at 4 threads.
+NOR2 on the existing ``s_axi_arready`` net would have served. The trial ran once, at 4 threads. Its fill kept clear of the nets of the worst 20 paths an
+endpoint, as spare-01's did. ``make trial`` now lays the trial's fill as release 1.2's (spare-03,
+up to 1000 paths an endpoint), which was not run.

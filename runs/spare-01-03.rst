@@ -1,6 +1,6 @@
-=========================================
-spare-01 and spare-02: spare cells
-=========================================
+=================================================
+spare-01 to spare-03: spare cells and fill margin
+=================================================
 
 Release 1.2 adds 624 spare cells in 48 clusters to release 1.1's routed database (tree-03, the
 second eco round in ``build/limpet_wdm_tree1_eco2``), as the Limpet-WDM Specification plans them
@@ -66,6 +66,53 @@ did not add enough margin in either run, because some cells on the worst paths h
 grow, and routing the resized cells' nets again gave part of the gain back. A wider keep-out for the nets of the paths within 0.1 ns,
 on the layers above and below as well, would be the next attempt.
 
+spare-03
+  The same routed database as spare-01, with the fill laid again. The fill keeps 2 um clear of
+  the wires of the clock nets and of the nets of the paths within 0.25 ns of their setup limit at
+  the slow corner, and 1 um clear of them on the layers above and below. Up to spare-01 the
+  keep-out took the worst 20 paths of each endpoint. Every user table entry's arrival count ends
+  hundreds of paths within 0.25 ns, which share the table's select and compare nets, and the worst
+  20 of each left most of those nets out: with up to 1000 paths an endpoint the keep-out holds
+  699 path nets against 241. The loss to the fill was the same 0.038 ns at every arrival count,
+  the mark of shared nets rather than of one path.
+
+  Before a new fill was laid, spare-01's fill was thinned by script to the pieces that keep the
+  same distances from the 699 nets, and the bound was computed on it. A second thinning, with
+  4 um on the own layer, 2 um on the layers next to it and 1.5 um two layers away, showed what a
+  wider keep-out would add::
+
+      keep-out                                   wns before   wns fill   change
+      spare-01's fill (241 path nets)               +0.0329    -0.0050  -0.0379
+      thinned, 699 path nets, same distances        +0.0329    +0.0246  -0.0083
+      thinned, 699 path nets, wider distances       +0.0329    +0.0311  -0.0018
+
+  The first thinning took 0.4 to 2.1% of each layer's fill area, the wider one 1.0 to 4.6%, for
+  6 ps more. Metal2's lowest window already stood within a point of its limit, so only the path
+  count was changed: ``KEEPOUT_PATHS`` is 1000 in release 1.2's fill build and stays 20 for releases 1.0.2
+  and 1.1, whose layouts are unchanged. The fill laid with it on the working build gave::
+
+      keep-out: 699 nets of paths under 0.25 ns at slow, 4263 clock nets, 42091 wire shapes
+      corner check  wns before   wns fill   change tns before   tns fill
+      slow   setup     +0.0329    +0.0160  -0.0168     0.0000     0.0000
+      slow   hold      +0.0590    +0.0564  -0.0026     0.0000     0.0000
+      fast   hold      +0.0300    +0.0279  -0.0021     0.0000     0.0000
+
+  The new fill cuts its pieces to the edge of the keep-out, so it comes closer to the nets than
+  the thinned fill, which dropped whole pieces, and the bound is 9 ps below the first thinning.
+  The fill's density fell by at most 0.23 points on any layer, and Metal2's lowest 800 um window
+  came to 25.12% against the kit's 25% (spare-01: 25.91%)::
+
+      layer       before %   after %    global  window min %  window max %    window   pieces
+      Metal1         27.30     43.50     35-60         41.65         46.96     25-75    71668
+      Metal2         18.76     38.69     35-60         25.12         51.82     25-75    67645
+      Metal3         22.74     40.06     35-60         26.39         54.32     25-75    55216
+      Metal4         19.26     42.77     35-60         26.58         56.75     25-75    62034
+
+  The kit's density deck (``make signoff-density``) then passed every rule but TopMetal2's, as
+  before::
+
+      OPEN  drc          3 of 4 items passed, 1103 s
+
 Results
 -------
 
@@ -119,8 +166,9 @@ around them. ``make check-spares`` passed::
     pass  distance to the nearest cluster: largest 247 um (limit 250), 95th percentile 158 um (limit 175)
 
 and failed, as it should, on the copy without the clusters east of 1,900 um (largest distance
-1,859 um). The mean insertion delay of ``clk`` rose by 1 ps, against the release's goal of no worse
-than release 1.1. Its cause was not traced. The stricter antenna deck ran 764 s.
+1,859 um). The mean insertion delay of ``clk`` reads 1 ps over release 1.1's, against the
+release's goal of no worse than release 1.1 (`Clock insertion delay`_). The stricter antenna deck
+ran 764 s.
 
 The first run of the power check on spare-01 failed its own sums: the spare class had no group in
 the split (0.2 uW missing) and the 48 spare flops were counted in the clock gating share (98.4% of
@@ -154,6 +202,27 @@ The 17 own checks of ``make signoff`` passed on the working build, each run on i
 clone of release 1.2 ran ``make signoff`` to its end. One of 7847418 was stopped after an
 hour when the power check failed on the working build (the spare class), and one of d7173a7 was
 stopped after 22 minutes, because it could not end before the landing.
+
+Clock insertion delay
+---------------------
+
+The clock arrival at every register clock pin of ``clk`` was read at the slow corner, with the
+views' parasitics, on release 1.1's filled layout and on spare-01's. The mean is 2.48742 ns in
+release 1.1 and 2.48763 ns in spare-01, 0.21 ps more, which ``make check-final`` prints as 2.487
+and 2.488 ns. 2,028 of the 7,631 pins moved by more than 0.1 ps, from -3.6 to +12.4 ps, nearly all
+of them in the user table's entries and in bank 3, and the skew stayed 0.355 ns.
+
+The stage changed no clock cell and no clock net's pins, but the router took up 299 of release
+1.1's nets around the new cells, 26 clock nets among them, and signal wires now run beside clock
+wires where none ran before. The largest single case is entry 16 of the user table, whose 25
+registers clock 12 ps later::
+
+    clock_balance_102_2_15905/X   load 8.1 fF (release 1.1)   9.5 fF (spare-01)   +6.3 ps
+
+because ``u_user_table.arrivals[587]`` was routed on the Metal4 track next to the balance net's
+Metal4 segment for 21 um, 0.28 um apart, and the net's extracted capacitance rose from 5.46 to 6.76 fF. Routing
+the stage's nets with the clock nets' neighbouring tracks blocked would keep the tree as release
+1.1 had it. The 0.21 ps stay a miss of the goal.
 
 Not checked
 -----------

@@ -26,7 +26,7 @@ Every measured figure is from run spare-01, the layout of release 1.2, which is 
 whole sign-off of `signoff/limpet_wdm_spare1.toml` and the project's own checks, unless the row
 names another run. Sign-off's extraction passes over the fill,
 so the timing of spare-01 is that of its database before the fill. runs/runs.rst holds the table of
-runs, runs/spare-01-02.rst the record of the spare cells, runs/trial-01.rst that of the trial
+runs, runs/spare-01-03.rst the record of the spare cells, runs/trial-01.rst that of the trial
 metal-only ECO, and runs/tree-01-03.rst that of release 1.1's clock distribution.
 
 | target | specification | measured | run |
@@ -71,7 +71,7 @@ deck, and its timing bound with the fill as grounded metal was -0.006 ns (under 
 
 Release 1.2 is built and judged on the working build but not yet declared, because its
 fresh-clone `make signoff` has not run to its end (under Open items). It is the layout of run
-spare-01 (runs/spare-01-02.rst): release 1.1's routed database with 624 spare cells in 48 clusters
+spare-01 (runs/spare-01-03.rst): release 1.1's routed database with 624 spare cells in 48 clusters
 for metal-only ECOs, placed into free sites and tied off, four cells of the user table's admission
 paths sized up in place, and the fill laid again (Limpet-WDM Specification, section Spare cells).
 No cell of release 1.1 moves, and its clock tree, RTL (frozen at commit 4505d87), constraints,
@@ -138,8 +138,11 @@ against the one before are given in the Limpet-WDM Release Notes.
   0.1 ns would be tried next. Sign-off's extraction passes over the fill, and floating fill couples
   less than grounded fill, so the real loss lies between zero and the bound. The hand-off SPEF
   holds no fill.
-- Release 1.2's mean `clk` insertion delay at the slow corner is 2.488 ns, 1 ps over release
-  1.1's 2.487 ns, against its goal of no worse than release 1.1. The cause was not traced.
+- Release 1.2's mean `clk` insertion delay at the slow corner is 2.48763 ns against release 1.1's
+  2.48742 ns (printed 2.488 and 2.487), 0.21 ps over its goal of no worse than release 1.1. The
+  spare stage routed 299 of release 1.1's nets again, and some now run beside clock wires: the 25
+  registers of user table entry 16 clock 12 ps later, others up to 3.6 ps earlier. Blocking the
+  clock nets' neighbouring tracks in the stage's routing would avoid it.
 - The metal-only ECO scripts handle combinational changes. A change that adds a register stops
   `eco/spare_patch.py`, and the spare flop must then be joined by hand, which was not tried. The
   patch is found by random simulation and proved only by sign-off's equivalence check of the
