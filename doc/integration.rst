@@ -4,15 +4,13 @@ Limpet-WDM Integration Notes
 
 ``limpet_wdm`` is handed to chip integration as a hard block with its views for the slow, typical
 and fast corners. The chip carries three instances, one per carrier, and each is the same layout.
-These notes describe release 1.2, run spare-01: release 1.1's layout (run tree-03) with 624 spare
-cells in free sites, four cells sized up in place, and the fill laid again. Release 1.2 is built
-and judged but not yet declared (Limpet-WDM Release Notes), and release 1.1, which lacks only the
-spare cells and those four sizes, stays the current release until it is. Its RTL, constraints,
-floorplan, pins, power grid and clock tree are release 1.1's. Figures that name tree-03 were
-measured on release 1.1, whose ports and clock tree release 1.2 keeps, and those measured again on
-spare-01 are given beside them. The figures are timed with the kit's standard-cell Liberty (revision 0.1.4). Timing, power and drop of the filled
-layout are those of its database before the fill, because the extraction passes over fill. The
-behaviour at the ports is given in the Limpet-WDM Interface, and the clocks, resets and floorplan in
+These notes describe release 1.2, run spare-03: release 1.1's layout (run tree-03) with 624 spare
+cells in free sites and four cells sized up in place (run spare-01), and the fill laid again.
+Its RTL, constraints, floorplan, pins, power grid and clock tree are release 1.1's. Figures that
+name tree-03 were measured on release 1.1, whose ports and clock tree release 1.2 keeps, and those
+measured again on release 1.2 are given beside them. The figures are timed with the kit's
+standard-cell Liberty (revision 0.1.4). Timing, power and drop of the filled layout are those of
+its database before the fill, because the extraction passes over fill. The behaviour at the ports is given in the Limpet-WDM Interface, and the clocks, resets and floorplan in
 the Limpet-WDM Specification.
 
 Hand-off views
@@ -466,7 +464,7 @@ corner (1.20 V, 25 C), with the typical parasitics and over one Walsh symbol of 
 on the final netlist, the standard cells draw 21.88 mW at full load, 1.53 mW at idle (7.0%, limit
 15%) and 6.67 mW with 128 finger slots active (30.5%, limit 40%). 99.0% of the 7,767 flops are
 behind clock gates (limit 90%). The SRAMs draw 0.41 mW at full load. The split below is in mW.
-Release 1.2 (spare-01, ``make spare-filled-power``) draws 21.89 mW at full load, 1.53 mW at idle
+Release 1.2 (spare-03, ``make spare-filled-power``) draws 21.89 mW at full load, 1.53 mW at idle
 and 6.68 mW with 128 finger slots, of which its 864 spare and tie cells leak 0.1 uW.
 
 .. list-table::

@@ -1339,6 +1339,13 @@ cells are routed again, which gives part of the gain back: the worst endpoint ca
 after routing (run spare-01). Four rounds at 0.10 ns, in which a cell that did not fit was left
 alone for the next round, sized more cells and ended at +0.005 ns after routing (run spare-02).
 
+The loss to the fill was the same at every arrival count, because their paths share the table's
+select and compare nets, and most of those nets had fill beside them. The fill keeps clear of the
+nets of the paths within 0.25 ns of their setup limit, and up to release 1.1 it took only the
+worst 20 paths of each endpoint, while each arrival count ends hundreds. Release 1.2's fill takes
+up to 1000 paths an endpoint, which keeps 699 nets clear instead of 241, and the bound comes to
++0.016 ns (run spare-03). The fill's density drops by at most 0.23 points on any layer.
+
 Metal-only ECO
 --------------
 

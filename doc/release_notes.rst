@@ -10,13 +10,12 @@ records under ``runs/`` give the causes, reports and figures behind each release
 Release 1.2
 ===========
 
-Release 1.2 is not yet declared: its fresh-clone ``make signoff`` has not run to its end, and
-release 1.1 stays current until it has. It is the layout of run spare-01 (runs/spare-01-03.rst),
-release 1.1's routed database with 624 spare cells for metal-only ECOs, four cells of the user
-table's admission paths sized up in place for the fill, and the fill laid again. No cell of release 1.1 moves, and the RTL,
-constraints, floorplan, pins, power grid, clock tree and sign-off bars are release 1.1's. Releases
-1.1 and 1.0.2 stay buildable from the same checkout (``make signoff RELEASE=1.1`` and
-``make signoff RELEASE=1.0.2``).
+Release 1.2 is commit 1536fd0, the layout of run spare-03 (runs/spare-01-03.rst): release 1.1's
+routed database with 624 spare cells for metal-only ECOs and four cells of the user table's
+admission paths sized up in place (run spare-01), and the fill laid again clear of more of the
+nets near their setup limit. No cell of release 1.1 moves, and the RTL, constraints, floorplan,
+pins, power grid, clock tree and sign-off bars are release 1.1's. Releases 1.1 and 1.0.2 stay
+buildable from the same checkout (``make signoff RELEASE=1.1`` and ``make signoff RELEASE=1.0.2``).
 
 Spare cells
 -----------
@@ -34,9 +33,13 @@ Fill margin
 
 Release 1.1's timing bound with the fill as grounded metal is -0.006 ns at the slow corner (runs
 tree-01 to tree-03, section Hand-off checks after the release). Release 1.2's stage sizes up the
-cells of the paths under 0.06 ns where they fit in place before the spare cells go in. That raises
-setup to +0.033 ns, but the bound stays below zero at -0.005 ns, and a second attempt with more
-sizing ended worse (run spare-02). The miss is open in both releases.
+cells of the paths under 0.06 ns where they fit in place before the spare cells go in, which
+raises setup to +0.033 ns but left the bound at -0.005 ns (run spare-01). The loss was the same at
+every arrival count of the user table, because their paths share nets that the fill's keep-out
+left out: it took the worst 20 paths of each endpoint, and each arrival count ends hundreds. The
+fill of release 1.2 takes up to 1000 paths an endpoint, which keeps 699 nets clear instead of
+241, and the bound is +0.016 ns (run spare-03). Every layer's density fell by at most 0.23 points
+and stays within the kit's rules.
 
 Sign-off
 --------
@@ -44,10 +47,14 @@ Sign-off
 ``signoff/limpet_wdm_spare1.toml`` is the release configuration. Its ``[frozen]`` table holds ports,
 pins, pin order, outline, logic, clock tree and placement to release 1.1's routed database, with
 the spare and tie cells excepted by name. ``signoff/limpet_wdm_spare1_density.toml`` adds the
-kit's density rules. The whole sign-off of the working build passed with the release bars, and
-the kit's extra DRC rules and the stricter antenna deck found nothing on its GDS.
+kit's density rules. ``make signoff`` in a fresh clone of 1536fd0 ran from 03:56 to 06:36 on
+2026-12-27 and passed: SIGNOFF PASS under the release bars (31 checks passed, 10 planted faults
+caught, record 22 of 22), the platform's timing (setup +0.195 ns, hold +0.053 ns), the density
+run with TopMetal2 open as the chip's, and all 17 own checks. Its layout equals the working
+build's, on whose GDS the kit's extra DRC rules (862 rules, 2,904 s) and the stricter antenna deck
+found no marker.
 
-.. list-table:: Release 1.2 (spare-01) against release 1.1 (tree-03)
+.. list-table:: Release 1.2 (spare-03) against release 1.1 (tree-03)
    :header-rows: 1
 
    * - figure
@@ -58,7 +65,7 @@ the kit's extra DRC rules and the stricter antenna deck found nothing on its GDS
      - +0.033 ns
    * - setup slack with the fill as grounded metal
      - -0.006 ns
-     - -0.005 ns
+     - +0.016 ns
    * - worst hold slack, sign-off
      - +0.030 ns
      - +0.030 ns
@@ -67,7 +74,7 @@ the kit's extra DRC rules and the stricter antenna deck found nothing on its GDS
      - 1.53, 6.68, 21.89 mW
    * - ``clk`` mean insertion delay, skew, slow corner
      - 2.487 ns, 0.355 ns
-     - 2.488 ns, 0.355 ns
+     - 2.488 ns (0.21 ps more), 0.355 ns
    * - hold delay cells
      - 1,089
      - 1,089

@@ -274,12 +274,13 @@ Routing columns stay empty until a run reaches global routing.
    * - spare-03
      - 1536fd0, on the routed database of spare-01
      - 2
-     - fill kept clear of the nets of up to 1000 paths an endpoint, GDS, views
-     - +0.033 (sign-off's extraction, as spare-01); +0.016 with the fill as grounded metal
+     - fill kept clear of the nets of up to 1000 paths an endpoint, GDS, views and the whole
+       sign-off with the release bars: SIGNOFF PASS in a fresh clone; release 1.2
+     - +0.033 (sign-off, kit's Liberty), +0.195 (platform's); +0.016 with the fill as grounded metal
      - 0
-     - +0.030 (sign-off, fast)
+     - +0.030 (sign-off, fast, kit's Liberty), +0.053 (platform's)
      - 0
-     - density met but on TopMetal2, which is the chip's
+     - 0 (the kit's deck and its extra rules), density met but on TopMetal2, which is the chip's
      - as spare-01
      - as spare-01
      - `spare-01 to spare-03`_

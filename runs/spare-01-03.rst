@@ -8,6 +8,8 @@ second eco round in ``build/limpet_wdm_tree1_eco2``), as the Limpet-WDM Specific
 fill of release 1.1 follows in ``build/limpet_wdm_spare1_fill1``. The stage also sizes up cells of
 the user table's admission paths, because release 1.1's timing bound with the fill as grounded
 metal went below zero there (runs tree-01 to tree-03, section Hand-off checks after the release).
+spare-03 keeps spare-01's routed database and lays the fill again with a wider keep-out, and is
+release 1.2.
 
 Insertion
 ---------
@@ -88,8 +90,9 @@ spare-03
 
   The first thinning took 0.4 to 2.1% of each layer's fill area, the wider one 1.0 to 4.6%, for
   6 ps more. Metal2's lowest window already stood within a point of its limit, so only the path
-  count was changed: ``KEEPOUT_PATHS`` is 1000 in release 1.2's fill build and stays 20 for releases 1.0.2
-  and 1.1, whose layouts are unchanged. The fill laid with it on the working build gave::
+  count was changed: ``KEEPOUT_PATHS`` is 1000 in release 1.2's fill build and stays 20 for
+  releases 1.0.2 and 1.1, whose layouts are unchanged. The fill laid with it on the working build
+  gave::
 
       keep-out: 699 nets of paths under 0.25 ns at slow, 4263 clock nets, 42091 wire shapes
       corner check  wns before   wns fill   change tns before   tns fill
@@ -116,8 +119,8 @@ spare-03
 Results
 -------
 
-Release 1.2 is spare-01, rebuilt from the committed stage. Its record run
-(``make signoff-record``) and the project's checks on the working build gave:
+spare-01, rebuilt from the committed stage, gave in its record run (``make signoff-record``) and
+the project's checks on the working build:
 
 .. list-table:: spare-01 against release 1.1 (tree-03)
    :header-rows: 1
@@ -198,10 +201,35 @@ the picosecond, so the stage rebuilt the same database. Port skew 0.108 ns, IR d
 (``make signoff-density``) was open on TopMetal2's global minimum alone, the rule that the block
 leaves to the chip, which was tried again here and still fails with no TopMetal2 drawn.
 
-The 17 own checks of ``make signoff`` passed on the working build, each run on its own. No fresh
-clone of release 1.2 ran ``make signoff`` to its end. One of 7847418 was stopped after an
-hour when the power check failed on the working build (the spare class), and one of d7173a7 was
-stopped after 22 minutes, because it could not end before the landing.
+The 17 own checks of ``make signoff`` passed on the working build, each run on its own. Fresh
+clones of 7847418 and d7173a7 were stopped before their end, the first when the power check
+failed on the spare class, the second for lack of time, and one of 19f547a (spare-01's fill) was
+stopped after an hour when the fill's keep-out was changed.
+
+Release run
+-----------
+
+``make signoff`` in a fresh clone of 1536fd0 (spare-03), with an empty build folder, ran from
+03:56 to 06:36 on 2026-12-27, beside other runs on the same machine::
+
+    PASS  frozen       8 of 8 items passed, 251 s
+    PASS  slack        39 of 39 items passed, 563 s
+    PASS  faults       10 of 10 items passed, 133 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS limpet_wdm_spare1: 31 passed; not applicable: lock, rebuilt, levels
+    OPEN  drc          3 of 4 items passed, 814 s          (density, TopMetal2 alone)
+    make signoff: the sign-off command and the own checks passed
+
+``lock`` is not applicable in a clone's folder, which has no locked limits beside it, and
+``signoff lock`` passes in the checkout. The platform's Liberty gave setup +0.195 ns and hold
++0.053 ns. Setup +0.033 ns, hold +0.030 ns, power 1.53, 6.68 and 21.89 mW, the clock figures and
+the spare cell figures are the working build's to the last printed digit. The clone's routed
+database, spare stage netlist, keep-out, fill shapes and filled database are equal to the working
+build's, dates aside, so the kit's extra DRC rules and the stricter antenna deck ran on the
+working build's GDS::
+
+    PASS  drc          3 of 3 items passed, 2904 s      (862 KLayout rules, no marker)
+    strict antenna deck: 0 markers                    (886 s)
 
 Clock insertion delay
 ---------------------
@@ -217,16 +245,18 @@ The stage changed no clock cell and no clock net's pins, but the router took up 
 wires where none ran before. The largest single case is entry 16 of the user table, whose 25
 registers clock 12 ps later::
 
-    clock_balance_102_2_15905/X   load 8.1 fF (release 1.1)   9.5 fF (spare-01)   +6.3 ps
+    clock_balance_102_2_15905/X   load 8.1 fF (release 1.1)   9.5 fF (spare-01)   +6.2 ps
 
 because ``u_user_table.arrivals[587]`` was routed on the Metal4 track next to the balance net's
-Metal4 segment for 21 um, 0.28 um apart, and the net's extracted capacitance rose from 5.46 to 6.76 fF. Routing
-the stage's nets with the clock nets' neighbouring tracks blocked would keep the tree as release
-1.1 had it. The 0.21 ps stay a miss of the goal.
+Metal4 segment for 21 um, 0.28 um apart, and the net's extracted capacitance rose from 5.46 to
+6.76 fF. The next buffer's slew adds 4.5 ps more. Routing the stage's nets with the clock nets'
+neighbouring tracks blocked would keep the tree as release 1.1 had it. The 0.21 ps stay a miss of
+the goal. spare-03 changed only the fill, which the extraction passes over, so its tree reads the
+same.
 
 Not checked
 -----------
 
-The fill bound's miss is open (`Setup margin for the fill`_). The spare flop was not joined to a
+The spare flop was not joined to a
 clock in any run. The clusters are judged by their distance to logic cells, not by a trial fix in
 each region.

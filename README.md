@@ -11,7 +11,8 @@ OpenROAD flow.
 
 ![routed layout with the spare cell clusters](doc/spares.png)
 
-The picture is the routed layout of release 1.2, run spare-01 (`make spare-eco-spare-picture`), in
+The picture is the routed layout of release 1.2, from run spare-01, which spare-03 keeps
+(`make spare-eco-spare-picture`), in
 pale colours, with its 48 clusters of spare cells in magenta and each spare or tie cell as a black
 dot. Banks 0 to 3 stand along the north edge and 4 to 7 along the south edge, with their pins
 toward the centre band. The transform and energy lanes sit below the north centre gap, the search
@@ -21,80 +22,76 @@ which release 1.2 keeps.
 
 ## Targets and results
 
-Every measured figure is from run spare-01, the layout of release 1.2, which is not yet declared
-(see Release), timed with the kit's Liberty revision 0.1.4 and judged on the working build by the
-whole sign-off of `signoff/limpet_wdm_spare1.toml` and the project's own checks, unless the row
-names another run. Sign-off's extraction passes over the fill,
-so the timing of spare-01 is that of its database before the fill. runs/runs.rst holds the table of
-runs, runs/spare-01-03.rst the record of the spare cells, runs/trial-01.rst that of the trial
-metal-only ECO, and runs/tree-01-03.rst that of release 1.1's clock distribution.
+Every measured figure is from run spare-03, the layout of release 1.2, as `make signoff` measured
+it in a fresh clone of commit 1536fd0 with the kit's Liberty revision 0.1.4 (the whole sign-off of
+`signoff/limpet_wdm_spare1.toml` and the project's own checks), unless the row names another run.
+Sign-off's extraction passes over the fill, so the timing of spare-03 is that of its database
+before the fill. runs/runs.rst holds the table of runs, runs/spare-01-03.rst the record of the
+spare cells and of the fill margin, runs/trial-01.rst that of the trial metal-only ECO, and
+runs/tree-01-03.rst that of release 1.1's clock distribution.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS on the working build, 32 checks passed and 10 planted faults caught (rebuilt and levels not applicable, `signoff lock` passes); not yet in a fresh clone (under Open items); release 1.1 passed in a fresh clone (tree-03) | spare-01 |
-| core clock, slow corner, OCV 5%, 250 ps setup uncertainty, both modes | 8.477 ns, WNS >= 0 | +0.033 ns (release 1.1: +0.020 ns); with every fill shape as grounded metal -0.005 ns (release 1.1: -0.006 ns), under Open items | spare-01 |
-| hold, slow and fast corners, 50 ps uncertainty | WNS >= 0 | +0.030 ns (fast) and +0.059 ns (slow), as release 1.1 | spare-01 |
-| port budgets | dsp 3.4 ns, sm 3.8 ns, AXI 9.3 ns | met in every mode and corner, port-register skew 0.108 ns (limit 0.5) | spare-01 |
-| size | about 32,000 cells | 37,667 logic cells synthesized and 51,792 placed, with 624 spare cells and their 240 tie cells counted apart (52,656 in all) | spare-01 |
-| outline | 4:1, 53% starting utilization, fixed at RTL freeze | die 3780.00 x 945.00 um (3.5721 mm2, a locked sign-off goal, `die_area_um2`), 53.43% at the floorplan, 61.79% at sign-off (41.44% beside the macros) | spare-01 |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS in a fresh clone: 31 checks passed, 10 planted faults caught, record 22 of 22, with rebuilt, levels and lock not applicable (a clone's folder has no locked limits beside it, and `signoff lock` passes in the checkout); the platform's Liberty gave setup +0.195 ns and hold +0.053 ns | spare-03 |
+| core clock, slow corner, OCV 5%, 250 ps setup uncertainty, both modes | 8.477 ns, WNS >= 0 | +0.033 ns (release 1.1: +0.020 ns); with every fill shape as grounded metal +0.016 ns (release 1.1: -0.006 ns, `make spare-filled-timing-bound`) | spare-03 |
+| hold, slow and fast corners, 50 ps uncertainty | WNS >= 0 | +0.030 ns (fast) and +0.059 ns (slow), as release 1.1 | spare-03 |
+| port budgets | dsp 3.4 ns, sm 3.8 ns, AXI 9.3 ns | met in every mode and corner, port-register skew 0.108 ns (limit 0.5) | spare-03 |
+| size | about 32,000 cells | 37,667 logic cells synthesized and 51,792 placed, with 624 spare cells and their 240 tie cells counted apart (52,656 in all) | spare-03 |
+| outline | 4:1, 53% starting utilization, fixed at RTL freeze | die 3780.00 x 945.00 um (3.5721 mm2, a locked sign-off goal, `die_area_um2`), 53.43% at the floorplan, 61.79% at sign-off (41.44% beside the macros) | spare-03 |
 | throughput | one finger per 64/LANES cycles | 32 cycles per finger at LANES 2 | bench test=workload |
 | latency, last beat to soft metrics | at most 28 + 64/LANES = 60 cycles | 55 cycles | bench test=latency |
-| standard-cell power at idle | at most 15% of full load | 7.0% (1.53 of 21.89 mW, typical corner) | `make power`, spare-01 |
-| standard-cell power, 128 finger slots active | at most 40% of full load | 30.5% (6.68 of 21.89 mW) | `make power`, spare-01 |
-| flops behind clock gates | at least 90% | 99.0% of 7,767, the 48 spare flops counted apart | `make power`, spare-01 |
-| static IR drop | 3% per rail | 0.085% at most (VSS, 1.02 mV), fed at the TopMetal1 and chip TopMetal2 crossings | spare-01 |
-| power (goals of release 1.1, kept) | idle at most 2.0 mW, 128 finger slots at most 8.0 mW, full load at most release 1.0.2's 25.76 mW | met: idle 1.53 mW, 128 finger slots 6.68 mW, full load 21.89 mW (release 1.1: 1.53, 6.67 and 21.88 mW); the 864 spare and tie cells leak 0.1 uW | `make power`, spare-01 |
-| clock tree of `clk` (goals of release 1.2: no worse than release 1.1) | insertion delay, skew, SRAM lead and hold delay cells of release 1.1 at the slow corner, fanout at most 8 | skew 0.355 ns, SRAM pins 0.486 to 0.625 ns ahead and 1,089 hold delay cells, as release 1.1; mean insertion delay 2.488 ns, 1 ps over release 1.1's 2.487 ns (under Open items); fanout at most 8; the SRAM lead and hold cell goals of release 1.1 stay missed (under Open items) | `make check-final`, spare-01 |
-| clock pin slew | within the Liberty limits at every corner and mode | no pin over its limit in either mode at any corner, the SRAM clock pins nearest (0.049 of 0.595 ns at the slow corner) | `make check-final`, spare-01 |
-| change against release 1.1 (frozen) | same ports, pins, pin order, outline, logic, clock tree and placement, the spare cells excepted | kept: 864 spare and tie cells added, 4 cells resized in place, none moved or removed, 539 nets routed again | spare-01 |
-| spare cells (plan of release 1.2) | 1 to 2% of the logic cells, every logic cell within 250 um of a cluster, 95% within 175 um | 624 spare cells (1.66%) in 48 clusters, largest distance 247 um, 95th percentile 158 um, inputs on tie cells of at most 8 loads | `make check-spares`, spare-01 |
+| standard-cell power at idle | at most 15% of full load | 7.0% (1.53 of 21.89 mW, typical corner) | `make power`, spare-03 |
+| standard-cell power, 128 finger slots active | at most 40% of full load | 30.5% (6.68 of 21.89 mW) | `make power`, spare-03 |
+| flops behind clock gates | at least 90% | 99.0% of 7,767, the 48 spare flops counted apart | `make power`, spare-03 |
+| static IR drop | 3% per rail | 0.085% at most (VSS, 1.02 mV), fed at the TopMetal1 and chip TopMetal2 crossings | spare-03 |
+| power (goals of release 1.1, kept) | idle at most 2.0 mW, 128 finger slots at most 8.0 mW, full load at most release 1.0.2's 25.76 mW | met: idle 1.53 mW, 128 finger slots 6.68 mW, full load 21.89 mW (release 1.1: 1.53, 6.67 and 21.88 mW); the 864 spare and tie cells leak 0.1 uW | `make power`, spare-03 |
+| clock tree of `clk` (goals of release 1.2: no worse than release 1.1) | insertion delay, skew, SRAM lead and hold delay cells of release 1.1 at the slow corner, fanout at most 8 | skew 0.355 ns, SRAM pins 0.486 to 0.625 ns ahead and 1,089 hold delay cells, as release 1.1; mean insertion delay 2.488 ns, 0.21 ps over release 1.1's (2.48763 against 2.48742 ns, under Open items); fanout at most 8; the SRAM lead and hold cell goals of release 1.1 stay missed (under Open items) | `make check-final`, spare-03 |
+| clock pin slew | within the Liberty limits at every corner and mode | no pin over its limit in either mode at any corner, the SRAM clock pins nearest (0.049 of 0.595 ns at the slow corner) | `make check-final`, spare-03 |
+| change against release 1.1 (frozen) | same ports, pins, pin order, outline, logic, clock tree and placement, the spare cells excepted | kept: 864 spare and tie cells added, 4 cells resized in place, none moved or removed, 539 nets routed again | spare-03 |
+| spare cells (plan of release 1.2) | 1 to 2% of the logic cells, every logic cell within 250 um of a cluster, 95% within 175 um | 624 spare cells (1.66%) in 48 clusters, largest distance 247 um, 95th percentile 158 um, inputs on tie cells of at most 8 loads | `make check-spares`, spare-03 |
 | metal-only ECO, tried once | base layers of release 1.2 kept, equivalent to the changed RTL, decks and timing clean | three spare cells joined and 9 nets routed again on Metal2 to Metal4, base layers unchanged, proved equal to the changed RTL, DRC, LVS, antennas and timing passed (setup +0.033 ns, hold +0.030 ns); SIGNOFF PARTIAL without the bench, which fails on the trial netlist in `test=latency` as it did on the mutant | trial-01 |
-| DRC (the kit's deck), LVS, routing, antennas, grid | clean | clean on the filled GDS (590 rules of the kit's main deck, no marker) | spare-01 |
-| the kit's extra DRC rules | clean | clean: 862 rules, no marker (`make signoff-extra-rules`, 2,384 s) | spare-01 |
-| the stricter antenna deck | within release 1.0.2's standing (one net at 200.28 against 200, under the 220 that may stand) | no marker (`make spare-filled-antenna-strict`, 764 s) | spare-01 |
-| the kit's density rules, on the layers that the block draws | global and 800 um window limits | met: Activ 37.15%, GatPoly 23.08%, Metal1 43.61%, Metal2 38.95%, Metal3 40.22%, Metal4 42.93%, Metal5 47.87%, TopMetal1 29.31%, every window within its limits (TopMetal2 is the chip's, under Open items) | `make signoff-density`, spare-01 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 drawn | `make check-tm2`, spare-01 |
-| scan | full scan, shift at 20 MHz | 15 chains of 508 to 509 flops on clk and one of 134 on ctrl_clk shift through the final netlist; the 48 spare flops are on no chain | `make scan-shift`, spare-01 |
-| no unknown control output after reset | four-state simulation | none after the minimum reset | `make reset-x`, spare-01 |
-| hand-off constraints against the project's | same slacks | within the tolerance of 20 ps at every mode and corner (8.9 ps at most) | `make check-handoff-sdc`, spare-01 |
-| late and early Liberty models against flat timing | same arcs | within the tolerance of 2 ps on every arc (0.5 ps at most) | `make compare-views`, spare-01 |
-| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | spare-01 |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | spare-01 |
+| DRC (the kit's deck), LVS, routing, antennas, grid | clean | clean on the filled GDS (590 rules of the kit's main deck, no marker) | spare-03 |
+| the kit's extra DRC rules | clean | clean: 862 rules, no marker (`make signoff-extra-rules`, 2,904 s, on the working build, whose layout equals the fresh clone's) | spare-03 |
+| the stricter antenna deck | within release 1.0.2's standing (one net at 200.28 against 200, under the 220 that may stand) | no marker (`make spare-filled-antenna-strict`, 886 s, on the working build) | spare-03 |
+| the kit's density rules, on the layers that the block draws | global and 800 um window limits | met: Activ 37.19%, GatPoly 23.08%, Metal1 43.53%, Metal2 38.69%, Metal3 40.06%, Metal4 42.77%, Metal5 47.82%, TopMetal1 29.04%, every window within its limits (TopMetal2 is the chip's, under Open items) | `make signoff-density`, spare-03 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 drawn | `make check-tm2`, spare-03 |
+| scan | full scan, shift at 20 MHz | 15 chains of 508 to 509 flops on clk and one of 134 on ctrl_clk shift through the final netlist; the 48 spare flops are on no chain | `make scan-shift`, spare-03 |
+| no unknown control output after reset | four-state simulation | none after the minimum reset | `make reset-x`, spare-03 |
+| hand-off constraints against the project's | same slacks | within the tolerance of 20 ps at every mode and corner (8.9 ps at most) | `make check-handoff-sdc`, spare-03 |
+| late and early Liberty models against flat timing | same arcs | within the tolerance of 2 ps on every arc (0.5 ps at most) | `make compare-views`, spare-03 |
+| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | spare-03 |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | spare-03 |
 | the other lane count | LANES 4 elaborates and passes the bench | 12 runs pass, 16 cycles per finger, latency 38 of 44 (RTL unchanged since) | `make bench-other-lanes`, eco-01 |
 
 ## Release
 
-Release 1.1 stays the current release: commit 0cd827c, the layout of run tree-03
-(runs/tree-01-03.rst), signed off in a fresh clone with SIGNOFF PASS under the release bars.
-After it was declared, its filled GDS passed the kit's extra DRC rules and the stricter antenna
-deck, and its timing bound with the fill as grounded metal was -0.006 ns (under Open items).
+Release 1.2 is the current release: commit 1536fd0, the layout of run spare-03
+(runs/spare-01-03.rst). `make signoff` in a fresh clone of that commit, with an empty build folder,
+ran from 03:56 to 06:36 on 2026-12-27 and passed: SIGNOFF PASS under the release bars, the
+platform's timing, the density run (open only on TopMetal2, the chip's layer) and all 17 of the
+project's own checks. Its routed database, fill and filled database equal those of the working
+build, on which the kit's extra DRC rules and the stricter antenna deck then found no marker.
 
-Release 1.2 is built and judged on the working build but not yet declared, because its
-fresh-clone `make signoff` has not run to its end (under Open items). It is the layout of run
-spare-01 (runs/spare-01-03.rst): release 1.1's routed database with 624 spare cells in 48 clusters
-for metal-only ECOs, placed into free sites and tied off, four cells of the user table's admission
-paths sized up in place, and the fill laid again (Limpet-WDM Specification, section Spare cells).
-No cell of release 1.1 moves, and its clock tree, RTL (frozen at commit 4505d87), constraints,
-floorplan, pins and power grid stay. `eco/spare_patch.py` and `eco/metal.tcl` make a metal-only
-ECO from a patch to the RTL, and were tried once on a change of the AXI slave (run trial-01, not
-released). Releases 1.1 and 1.0.2 stay selectable with `make signoff RELEASE=1.1` and
-`make signoff RELEASE=1.0.2`, whose builds and configurations are unchanged; neither was rebuilt
-in this round.
+Release 1.2 is release 1.1's routed database with 624 spare cells in 48 clusters for metal-only
+ECOs, placed into free sites and tied off, and four cells of the user table's admission paths
+sized up in place (run spare-01), with the fill laid again clear of the nets of up to 1000 paths
+of each endpoint (run spare-03, Limpet-WDM Specification, section Spare cells). No cell of release
+1.1 moves, and its clock tree, RTL (frozen at commit 4505d87), constraints, floorplan, pins and
+power grid stay. `eco/spare_patch.py` and `eco/metal.tcl` make a metal-only ECO from a patch to the
+RTL, and were tried once on a change of the AXI slave (run trial-01, not released).
+
+Release 1.1 (commit 0cd827c, run tree-03, runs/tree-01-03.rst) and release 1.0.2 stay selectable
+with `make signoff RELEASE=1.1` and `make signoff RELEASE=1.0.2`. Their scripts and configurations
+give the layouts that they signed off, and their fill keeps the worst 20 paths of each endpoint.
+Neither was rebuilt in this round. Release 1.1's timing bound with the fill as
+grounded metal stays at -0.006 ns, which release 1.2's fill lifts to +0.016 ns.
 
 `signoff/limpet_wdm_spare1.toml` is release 1.2's configuration, whose `[frozen]` table holds
 ports, pins, pin order, outline, logic, clock tree and placement to release 1.1's routed database
 with the spare cells excepted, and `signoff/limpet_wdm_spare1_density.toml` adds the kit's density
 rules. `make signoff` rebuilds release 1.1's chain to its routed database, the spare cells and the
-fill, and signs off release 1.2. The extra rules and the stricter antenna deck ran outside it
+fill, and signs off release 1.2. The extra rules and the stricter antenna deck run outside it
 (`make signoff-extra-rules`, `make spare-filled-antenna-strict`).
-
-The whole sign-off of the working build of release 1.2 with the release bars ended with SIGNOFF
-PASS (32 checks passed, 10 planted faults caught, record 22 of 22), its density run was open on
-TopMetal2 alone, and all 17 of the project's own checks that `make signoff` runs passed on it,
-each run on its own (`make spare-filled-<check>`). A fresh clone of d7173a7 started `make signoff` at 02:26 and was stopped at 02:48,
-before its sign-off, because it could not end before this landing; an earlier one, of 7847418, was
-stopped at 02:25 when the power check was found to fail on the spare cells (fixed in d7173a7).
-Release 1.2 will be declared on the commit whose fresh-clone run passes.
 
 `make spare-filled-handoff` writes release 1.2's hand-off views into
 `build/limpet_wdm_spare1_fill1/views` and `make tree-filled-handoff` release 1.1's (listed in the
@@ -104,10 +101,6 @@ against the one before are given in the Limpet-WDM Release Notes.
 
 ## Open items
 
-- Release 1.2 has not been through a fresh-clone `make signoff` to its end, so it is not declared
-  and release 1.1 stays current. Its working build passed the whole sign-off with the release bars
-  and the project's own checks (see Release). The run takes about two hours from an empty build
-  folder and is the next step.
 - Two goals of release 1.1 stay missed after three attempts (runs/tree-01-03.rst), each in
   `signoff/pending` with its best figure, which `make check-final` reports open. The SRAM clock
   pins stand 0.486 to 0.625 ns ahead of the register mean against 0.4 to 0.6 ns, because the trim moves a column
@@ -130,14 +123,9 @@ against the one before are given in the Limpet-WDM Release Notes.
 - The kit's density deck also holds TopMetal2 to 25%, which the block leaves to the chip and
   does not draw (0.00%). The density configuration fails that rule alone, and it stands in
   `signoff/pending` as a case that the sign-off tool cannot serve for a block.
-- The fill's timing bound is below zero in both releases. With every fill shape as grounded metal,
-  setup at the slow corner is -0.006 ns in release 1.1 and -0.005 ns in release 1.2, on the user
-  table entries' arrival counts, whose many short nets gain capacitance from fill outside their
-  keep-out. Release 1.2's sizing in place gained 13 ps before the fill, and a second attempt with
-  four rounds of sizing ended worse (spare-02). A wider keep-out for the nets of the paths within
-  0.1 ns would be tried next. Sign-off's extraction passes over the fill, and floating fill couples
-  less than grounded fill, so the real loss lies between zero and the bound. The hand-off SPEF
-  holds no fill.
+- Sign-off's extraction passes over the fill, and the hand-off SPEF holds none. Taken as grounded
+  metal, which overstates floating fill, the fill leaves +0.016 ns of setup, so the real loss lies
+  between zero and 0.017 ns.
 - Release 1.2's mean `clk` insertion delay at the slow corner is 2.48763 ns against release 1.1's
   2.48742 ns (printed 2.488 and 2.487), 0.21 ps over its goal of no worse than release 1.1. The
   spare stage routed 299 of release 1.1's nets again, and some now run beside clock wires: the 25
