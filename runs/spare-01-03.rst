@@ -225,8 +225,8 @@ Release run
 +0.053 ns. Setup +0.033 ns, hold +0.030 ns, power 1.53, 6.68 and 21.89 mW, the clock figures and
 the spare cell figures are the working build's to the last printed digit. The clone's routed
 database, spare stage netlist, keep-out, fill shapes and filled database are equal to the working
-build's, dates aside, so the kit's extra DRC rules and the stricter antenna deck ran on the
-working build's GDS::
+build's, dates aside, and KLayout's layout comparison finds the two filled GDS files equal, so the
+kit's extra DRC rules and the stricter antenna deck ran on the working build's GDS::
 
     PASS  drc          3 of 3 items passed, 2904 s      (862 KLayout rules, no marker)
     strict antenna deck: 0 markers                    (886 s)
