@@ -77,8 +77,13 @@ set_input_delay {*}$ctrl_outside -min 0.0 [get_ports ctrl_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 8.477
 # no hold relation exists to a source that is asynchronous to clk
 set_false_path -hold -from [get_ports rst_n]
-# ctrl_rst_n is asynchronous and reaches only the first flop of its synchronizer, which
-# resolves any timing. as for rst_n, the bound of one period counts from the clock source.
+# ctrl_rst_n is asynchronous. it reaches the first flop of its synchronizer, which resolves
+# any timing, and the and gates that hold the five AXI ready and valid outputs low while it is
+# asserted. as for rst_n, the bound of one period counts from the clock source.
 set_max_delay -ignore_clock_latency -from [get_ports ctrl_rst_n] 16.954
+# at those outputs the one period also holds the 9.3 ns output delay, so a reset that the chip
+# asserts on a ctrl_clk edge has the outputs low before the next edge at the AXI master
+set reset_gated_outputs [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
+set_max_delay -ignore_clock_latency -from [get_ports ctrl_rst_n] -to $reset_gated_outputs 16.954
 # no hold relation exists to a source that is asynchronous to ctrl_clk
 set_false_path -hold -from [get_ports ctrl_rst_n]

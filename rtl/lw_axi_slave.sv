@@ -3,6 +3,7 @@ module lw_axi_slave
 (
   input  logic                 ctrl_clk,
   input  logic                 ctrl_rst_n,
+  input  logic                 ctrl_rst_pin_n,
   input  logic                 scan_en,
 
   input  logic                 s_axi_awvalid,
@@ -42,6 +43,11 @@ module lw_axi_slave
   } state_t;
 
   logic                 running;
+  logic                 aw_ready;
+  logic                 w_ready;
+  logic                 ar_ready;
+  logic                 b_valid;
+  logic                 r_valid;
   logic                 ack_seen;
   logic [DATA_BITS-1:0] ack_data_seen;
   logic                 core_reset_seen;
@@ -86,8 +92,8 @@ module lw_axi_slave
   logic                 root_enable;
 
   // capture of core signals
-  // running keeps the readies low until the first edge after the reset
-  // releases, so nothing is taken while the reset is asserted
+  // running keeps the readies low until the first edge after the synchronized
+  // reset releases
   always_ff @(posedge ctrl_clk or negedge ctrl_rst_n) begin
     if (!ctrl_rst_n) begin
       running <= 1'b0;
@@ -103,16 +109,27 @@ module lw_axi_slave
   end
 
   // channel handshakes
-  assign s_axi_awready = running & ~aw_held;
-  assign s_axi_wready = running & ~w_held;
-  assign s_axi_arready = running & ~ar_held;
+  assign aw_ready = running & ~aw_held;
+  assign w_ready = running & ~w_held;
+  assign ar_ready = running & ~ar_held;
 
-  assign aw_take = s_axi_awvalid & s_axi_awready;
-  assign w_take = s_axi_wvalid & s_axi_wready;
-  assign ar_take = s_axi_arvalid & s_axi_arready;
+  assign aw_take = s_axi_awvalid & aw_ready;
+  assign w_take = s_axi_wvalid & w_ready;
+  assign ar_take = s_axi_arvalid & ar_ready;
+
+  // ready and valid outputs
+  // the reset pin clears them at once, two edges before the synchronized reset clears the
+  // logic behind them. takes and responses read the internal signals, so the pin reaches no
+  // flop or clock gate, and whatever they do in those two edges the reset clears before the
+  // core samples a request
+  assign s_axi_awready = aw_ready & ctrl_rst_pin_n;
+  assign s_axi_wready = w_ready & ctrl_rst_pin_n;
+  assign s_axi_arready = ar_ready & ctrl_rst_pin_n;
+  assign s_axi_bvalid = b_valid & ctrl_rst_pin_n;
+  assign s_axi_rvalid = r_valid & ctrl_rst_pin_n;
 
   // access selection
-  assign free = (state == IDLE) & ~s_axi_bvalid & ~s_axi_rvalid;
+  assign free = (state == IDLE) & ~b_valid & ~r_valid;
   assign start_write = free & aw_held & w_held;
   assign start_read = free & ar_held & ~(aw_held & w_held);
   assign start = start_write | start_read;
@@ -156,7 +173,7 @@ module lw_axi_slave
   // clock gates
   assign root_enable = s_axi_awvalid | s_axi_wvalid | s_axi_arvalid
                      | aw_held | w_held | ar_held
-                     | (state != IDLE) | s_axi_bvalid | s_axi_rvalid;
+                     | (state != IDLE) | b_valid | r_valid;
 
   lw_clock_gate u_root_gate (
     .clk_in  (ctrl_clk),
@@ -285,23 +302,23 @@ module lw_axi_slave
   // responses
   always_ff @(posedge root_clk or negedge ctrl_rst_n) begin
     if (!ctrl_rst_n) begin
-      s_axi_bvalid <= 1'b0;
+      b_valid <= 1'b0;
       b_error <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      r_valid <= 1'b0;
       r_error <= 1'b0;
     end else begin
       if (s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
+        b_valid <= 1'b0;
       end
       if (s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
+        r_valid <= 1'b0;
       end
       if (done & done_write) begin
-        s_axi_bvalid <= 1'b1;
+        b_valid <= 1'b1;
         b_error <= reset_done;
       end
       if (done & ~done_write) begin
-        s_axi_rvalid <= 1'b1;
+        r_valid <= 1'b1;
         r_error <= reset_done;
       end
     end

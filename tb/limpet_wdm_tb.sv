@@ -156,6 +156,7 @@ module limpet_wdm_tb;
   int core_release_age = 0;
   int ctrl_reset_age = 0;
   int ctrl_release_age = 0;
+  bit ctrl_released = 0;
 
   // write racing an admission of the same user
   bit race_armed = 0;
@@ -438,6 +439,14 @@ module limpet_wdm_tb;
     prev_sm_data = sm_data;
   end
 
+  // after the power-up reset the ready and valid outputs fall with ctrl_rst_n, so they
+  // are checked between edges, where the reset pin never changes
+  always @(negedge clk) begin
+    if (!ctrl_rst_n && ctrl_released)
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+        fail("AXI ready or response high while the control reset is asserted");
+  end
+
   // control-side monitor
   always @(posedge ctrl_clk) begin
     if (!ctrl_rst_n) begin
@@ -446,6 +455,7 @@ module limpet_wdm_tb;
     end else begin
       ctrl_reset_age = 0;
       ctrl_release_age++;
+      ctrl_released = 1;
     end
 
     if (!ctrl_rst_n && ctrl_reset_age >= 3) begin
