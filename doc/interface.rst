@@ -226,18 +226,22 @@ rules.
 
    * - state
      - ``dsp_ready``
-   * - core in reset, and the cycle after the reset releases
+   * - core in reset, up to the third ``clk`` edge that samples ``rst_n`` high, at which it rises
+       to discard
      - low
+   * - ``LANES`` 2, the cycle after an accepted beat of a finger
+     - low in the cycle after each accepted beat of a finger, beat 15 included (with or without
+       ``dsp_last``), high otherwise. This row comes before the boundary and discarding rows.
    * - discarding beats after a core reset or after a finger without ``dsp_last`` on beat 15
-     - high, whatever ``ENABLE`` and the record buffer
+     - high, whatever ``ENABLE`` and the record buffer. The cycle after the beat with ``dsp_last``
+       that ends the discard follows the boundary row.
    * - at a finger boundary (the next beat is beat 0)
      - high if ``ENABLE`` is 1 and fewer than four record-buffer entries are held or reserved
    * - inside a finger, ``LANES`` 4
      - high
-   * - inside a finger, ``LANES`` 2
-     - low in the cycle after each accepted beat, high otherwise
-   * - padding a finger whose ``dsp_last`` came early
-     - low
+   * - padding a finger whose ``dsp_last`` came on beat k below 15
+     - low for 2(15 - k) + 1 cycles at ``LANES`` 2 and 15 - k at ``LANES`` 4, the cycles that
+       beats k + 1 to 15 take at full rate
 
 With ``dsp_valid`` held high and the record buffer draining, a finger is accepted every ``SLOTS``
 cycles (32 at two lanes, 16 at four). Every finger reserves a record-buffer entry at beat 0, and
@@ -250,13 +254,16 @@ Soft-metric records
 
 A record transfers when ``sm_valid`` and ``sm_ready`` are both high. While ``sm_valid`` is high, the
 record on ``sm_user``, ``sm_index``, ``sm_peak`` and ``sm_soft`` stays stable until it is taken.
-While ``sm_valid`` is low, these outputs keep the values of the last record (0 after a core reset).
+While ``sm_valid`` is low, these outputs keep their values. A core reset does not change them, so
+before the first record after power-up they are undefined.
 Records leave in the order of the users' last fingers. The record buffer holds four records, and
 ``sm_ready`` low stops the input only at a finger boundary.
 
 With ``sm_ready`` high and the buffer empty, ``sm_valid`` rises at most 28 + 64 / ``LANES`` cycles
 (60 at two lanes, 44 at four) after the edge that accepted beat 15 of the user's last finger,
-whatever the following fingers do.
+whatever the following fingers do. For a last finger whose ``dsp_last`` came on beat k below 15,
+the count starts at the edge at which beat 15 would have been accepted at full rate, 2(15 - k)
+cycles after the ``dsp_last`` beat at ``LANES`` 2 and 15 - k at ``LANES`` 4.
 
 
 AXI4-Lite
@@ -388,7 +395,7 @@ Every core register is reset to 0 by ``rst_n`` alone, and ``ctrl_rst_n`` does no
    * - ``STATUS.RECORDS_HELD``
      - 2:0
      - 0
-     - records waiting in the record buffer
+     - records in the record buffer, the one on the ``sm_`` port included
    * - ``STATUS.BUSY``
      - 8
      - 0
@@ -420,7 +427,8 @@ counts records taken on the ``sm_`` port.
 
 Strobes. In a RW register a byte whose strobe is low keeps its value. A RW0C register is cleared
 by any write with at least one strobe set, whatever the data. A write with no strobe set has no
-effect on any register and is answered OKAY. Writes to RO registers are ignored and answered OKAY.
+effect on any register and is answered OKAY, except at a core address while the control domain
+sees the core in reset, which answers SLVERR. Writes to RO registers are ignored and answered OKAY.
 
 
 User table entries
@@ -530,8 +538,9 @@ Concurrent requests and special cases
      - The finger starts the new symbol as a first finger. The incomplete symbol gives no record and
        no count.
    * - record buffer full (four entries held)
-     - ``dsp_ready`` stays low at the next finger boundary until a record leaves. No finger is
-       stalled inside and no record is lost.
+     - ``dsp_ready`` stays low at the next finger boundary until a record leaves, and with ``ENABLE``
+       1 it rises at the ``clk`` edge after the edge that takes the record. No finger is stalled
+       inside and no record is lost.
    * - ``ENABLE`` cleared inside a finger
      - The finger completes, and ``dsp_ready`` is low from the next boundary.
    * - ``METRIC_SHIFT`` written while final passes are in flight
@@ -551,7 +560,8 @@ Concurrent requests and special cases
    * - two accesses to one register
      - They run one at a time in the slave's order, and each response follows its own access.
    * - write with no strobe set, or a ``USER`` write that strobes neither byte 0 nor byte 1
-     - No effect, OKAY.
+     - No effect. OKAY, except at a core address while the control domain sees the core in reset,
+       which answers SLVERR.
    * - unmapped address
      - Reads return 0 and writes are ignored, with OKAY. Outside 0x000 to 0x00C this goes through
        the core, so SLVERR is given while the core is in reset.

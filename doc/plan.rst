@@ -308,9 +308,10 @@ outputs come from registers and keep their values while ``sm_valid`` is low.
 Latency
 -------
 
-The latency is counted in cycles from the edge that accepts the last beat of a user's last finger
-to the first edge with ``sm_valid`` high, with ``sm_ready`` high and the record buffer empty. The
-FHT drains on its own, so the following fingers do not change it.
+The latency is counted in cycles from the edge that accepts beat 15 of a user's last finger (for
+a finger whose ``dsp_last`` came early, the edge given in the Limpet-WDM Interface, section
+Soft-metric records) to the first edge with ``sm_valid`` high, with ``sm_ready`` high and the record
+buffer empty. The FHT drains on its own, so the following fingers do not change it.
 
 .. list-table:: Latency
    :header-rows: 1
@@ -690,10 +691,10 @@ reset ports drive the resets directly.
      - the AXI slave and the control side of the register handshake
 
 An input held low for 8 ``clk`` cycles is sampled low by at least 7 consecutive edges, whatever
-its phase, so it gives at least 7 cycles of internal core reset. Every core flop is cleared at
-the first of them. The captured request and the previous-request flop both reset to 1, so a
-request left high across the reset shows no rising edge and is never performed, and only the
-control domain can end that access, by seeing the reset. The control domain captures the core's
+its phase, so it gives at least 7 cycles of internal core reset. Every core flop that has a
+reset is cleared at the first of them. The captured request and the previous-request flop both
+reset to 1, so a request left high across the reset shows no rising edge and is never performed,
+and only the control domain can end that access, by seeing the reset. The control domain captures the core's
 reset state at every ``ctrl_clk`` edge, and 7 ``clk`` cycles contain at least three such edges,
 where one is needed. In the unit testbench of ``lw_regs`` with ``lw_axi_slave``, ``rst_n`` low for
 2 ``clk`` cycles in every phase of an access was enough. The specified minimum stays 8 ``clk``
