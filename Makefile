@@ -173,9 +173,9 @@ $(VIEWS)/$(DESIGN).scan.csv: $(STAMPS)/scan_description.hash $(BUILD)/final.odb
 
 # the views and the three power reports in one folder, and nothing else there
 POWER_REPORTS := $(foreach load,idle partial full,$(BUILD)/power/power_$(load).rpt)
-HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(notdir $(FUNC_SDC) $(SHIFT_SDC)) $(DESIGN).scan.csv \
+HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(notdir $(FUNC_SDC) $(SHIFT_SDC)) $(DESIGN).scan.csv $(DESIGN).clock_skew.rpt \
   $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner)_late.lib $(DESIGN)_$(corner)_early.lib $(DESIGN)_$(corner).spef) $(notdir $(POWER_REPORTS))
-handoff: views power
+handoff: views power clock-skew
 	for report in $(POWER_REPORTS); do \
 	  test -s $$report || { echo "handoff: $$report is missing"; exit 1; }; \
 	done
@@ -429,11 +429,11 @@ filled: eco
 filled-%: filled
 	$(FILL_MAKE) $*
 
-# release 1.1: the flow with the clock distribution designed from the floorplan, the trim of
-# its clock groups on the routed database, the eco and the fill, each in a build folder of its
-# own, with the release's tree and power goals judged
+# release 1.1's chain, on which releases 1.2 and 1.3 build: the flow with the clock distribution
+# designed from the floorplan, the trim of its clock groups on the routed database, the eco and
+# the fill, each in a build folder of its own, with the release's tree and power goals judged
 TREE ?= tree1
-TREE_RUN ?= tree-03
+TREE_RUN ?= reset-01
 TREE_BUILD := build/$(DESIGN)_$(TREE)
 TREE_TRIM_BUILD := $(TREE_BUILD)_trim
 TREE_REPAIR_BUILD := $(TREE_BUILD)_$(ECO)
@@ -471,10 +471,10 @@ tree-eco-%:
 tree-filled-%:
 	$(TREE_FILL_MAKE) $*
 
-# release 1.2: spare cells for metal-only ecos, placed into release 1.1's routed database
-# and routed to their tie cells, with the fill on the result
+# spare cells for metal-only ecos, from release 1.2 on, placed into the routed database of
+# release 1.1's chain and routed to their tie cells, with the fill on the result
 SPARE ?= spare1
-SPARE_RUN ?= spare-03
+SPARE_RUN ?= reset-01
 SPARE_BUILD := build/$(DESIGN)_$(SPARE)
 SPARE_FILL_BUILD := $(SPARE_BUILD)_$(FILL)
 SPARE_MAKE = $(MAKE) BUILD=$(SPARE_BUILD) ECO_BASE=$(TREE_ECO_BUILD) ECO=spare RELEASE_SETTINGS=flow/settings_tree.tcl \
@@ -497,7 +497,8 @@ spare-filled-%:
 
 # the trial of a metal-only eco on release 1.2's routed database, which is not released: the
 # change of tests/cases/trial_ar_take.patch made with spare cells and wires, the fill laid again,
-# and its sign-off without the bench, which the changed function fails
+# and its sign-off without the bench, which the changed function fails. the patch applies to the
+# rtl of release 1.2, so the trial runs at that release's commit, 1536fd0.
 TRIAL ?= trial
 TRIAL_RUN ?= trial-01
 TRIAL_BUILD := build/$(DESIGN)_$(TRIAL)
@@ -532,11 +533,13 @@ clock-estimate: $(BUILD)/11_cts.odb
 	  ESTIMATE_CORNER=$$corner ESTIMATE_ODB=$< $(OPENROAD) flow/clock_estimate.tcl 2>&1 | grep -v '^\[INFO'; \
 	done | tee $(BUILD)/clock_estimate.rpt
 
-# the current release, which make signoff builds and signs off. RELEASE=1.1 and RELEASE=1.0.2
-# select the earlier ones with their own builds and configurations. release 1.2's frozen start is
-# release 1.1's routed database, which its chain builds on the way; release 1.1's is release
-# 1.0.2's eco database, which its flow and eco rebuild beside release 1.1's flow.
-RELEASE ?= 1.2
+# the current release, 1.3, which make signoff builds and signs off: release 1.2's chain on the
+# rtl and constraints of release 1.3. RELEASE=1.1 and RELEASE=1.0.2 select the earlier chains with
+# their own builds and configurations, which give the signed-off layouts only at those releases'
+# commits. the frozen start is the routed database of release 1.1's chain, which the chain builds
+# on the way; release 1.1's is release 1.0.2's eco database, which its flow and eco rebuild beside
+# release 1.1's flow.
+RELEASE ?= 1.3
 ifeq ($(RELEASE),1.0.2)
 RELEASE_MAKE = $(FILL_MAKE)
 RELEASE_SIGNOFF = $(FILL_SIGNOFF)
@@ -604,7 +607,7 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --release
 OWN_CHECKS := check-floorplan check-final check-tm2 check-final-faults check-lef-antenna \
   check-scan-description scan-shift reset-x check-netlist-faults power check-power-fault handoff census \
-  check-handoff-sdc compare-views $(RELEASE_CHECKS)
+  check-handoff-sdc check-clock-skew compare-views $(RELEASE_CHECKS)
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "make signoff: started $$(date -u '+%Y-%m-%d %H:%M:%S') at commit $$(git rev-parse --short HEAD 2>/dev/null)" \

@@ -80,7 +80,8 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] 25.0
 # no hold or removal relation exists to a source that is asynchronous to clk
 set_false_path -hold -from [get_ports rst_n]
 # ctrl_rst_n is asynchronous to ctrl_clk. with test mode set it also reaches every control
-# flop reset through the bypass, so one bound of half a period covers them all.
+# flop reset through the bypass, and it gates the five AXI ready and valid outputs in every
+# mode, so one bound of half a period covers them all.
 set_max_delay -ignore_clock_latency -from [get_ports ctrl_rst_n] 25.0
 # no hold or removal relation exists to a source that is asynchronous to ctrl_clk
 set_false_path -hold -from [get_ports ctrl_rst_n]

@@ -349,8 +349,11 @@ mean clock arrival at the block's registers. The rest of the period belongs to t
      - 20% of the period
      - 20% of the period
 
-``rst_n`` and ``ctrl_rst_n`` are asynchronous. Each reaches only the first flop of its own
-synchronizer, and the wire from the pin is bounded by one period of its clock.
+``rst_n`` and ``ctrl_rst_n`` are asynchronous. ``rst_n`` reaches only the first flop of its
+synchronizer. ``ctrl_rst_n`` reaches the first flop of its own and, through one AND gate each, the
+five AXI ready and valid outputs. Every path from either pin is bounded by one period of its clock,
+which at those five outputs includes their 9.3 ns output budget, so a control reset that the chip
+asserts just after a ``ctrl_clk`` edge has them low at the AXI master by the next edge.
 
 The project's SDCs set each budget against the register nearest the tree's mean arrival through a
 helper of the sign-off tool. The hand-off SDCs are written from the database instead, so every port
@@ -366,6 +369,9 @@ Resets
 
 Both resets are active low. They can be asserted and released in either order, and both clocks
 must run while either is asserted. No port accepts a transfer while the logic behind it is in reset.
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are
+low for as long as the ``ctrl_rst_n`` pin is low, from its falling edge on. The core ports
+``dsp_ready`` and ``sm_valid`` fall within three ``clk`` edges of ``rst_n`` falling.
 
 .. list-table::
    :header-rows: 1

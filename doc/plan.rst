@@ -676,6 +676,15 @@ its own clock, recovery and removal are timed, and every path between the domain
 timed path during reset. Both clocks must run while either reset is asserted. In ``test_mode`` the
 reset ports drive the resets directly.
 
+The AXI slave's five ready and valid outputs are the exception. Each is ANDed with the
+``ctrl_rst_n`` pin at the output, so it falls as the pin falls, up to two ``ctrl_clk`` edges before
+the synchronized reset clears the slave. The pin reaches no flop or clock gate this way. The slave's
+takes, responses and clock gates read the internal readies and valids, so in those two edges it can
+still take a beat that the outputs no longer show, or start an access. A request raised at the
+second edge is cleared by the synchronized reset well before the next ``clk`` edge, so the core
+never sees it. A request raised at the first edge comes from a beat taken while the pin was high,
+and the table under Reset during a register access gives its outcome.
+
 .. list-table:: Minimum reset lengths
    :header-rows: 1
 
@@ -720,8 +729,9 @@ control-domain registers answer normally.
 Control reset alone
 -------------------
 
-The AXI slave drops any access under way and any response waiting, and its ready and valid outputs
-and the request are 0 until it leaves reset. The core keeps running with its own settings, because
+The AXI slave drops any access under way and any response waiting. Its ready and valid outputs
+are 0 from the falling edge of ``ctrl_rst_n``, and the request from the first edge of the
+synchronized reset, until the slave leaves reset. The core keeps running with its own settings, because
 ``ENABLE``, ``METRIC_SHIFT``, the counters and the table are core registers reset only by
 ``rst_n``. A request already captured by the core is performed there.
 

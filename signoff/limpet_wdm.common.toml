@@ -66,7 +66,7 @@ scheme = "reset"
 from = ["ctrl_rst_n"]
 to = ["u_ctrl_reset.u_sync.stage1"]
 modes = ["func"]
-reason = "ctrl_rst_n is asynchronous by specification and reaches only the first flop of its two-flop synchronizer on ctrl_clk"
+reason = "ctrl_rst_n is asynchronous by specification. Of the flops it reaches only the first of its two-flop synchronizer on ctrl_clk, and besides it gates the five AXI ready and valid outputs, which are ports"
 
 # AXI responses are OKAY or SLVERR, whose low bit is 0
 [[allow]]
