@@ -72,11 +72,11 @@ def read_shifts(path):
                 late, early, shift = (float(field) for field in fields[3:])
             except ValueError:
                 sys.exit(f"{path}:{number}: unparsed line {line!r}")
-            if (pin, edge) in shifts:
-                sys.exit(f"{path}:{number}: second line for {pin} {edge}")
+            if (pin, edge, start) in shifts:
+                sys.exit(f"{path}:{number}: second line for {pin} {edge} from {start}")
             if shift > 0 or abs(early - late - shift) > 1e-4:
                 sys.exit(f"{path}:{number}: shift {shift} does not take {pin} {edge} from {late} to an earlier {early}")
-            shifts[pin, edge] = (start, shift)
+            shifts[pin, edge, start] = shift
     return shifts
 
 
@@ -86,7 +86,7 @@ def early_model(late_text, shifts):
         sys.exit("the late model's library name does not end in _late")
     text = late_text[: header.start(1)] + f"{header.group(1)}_early" + late_text[header.end(1) + len("_late") :]
 
-    # every delay arc of an output moves by the shift of its pin and edge
+    # every delay arc of an output moves by the shift of its pin, edge and related pin
     edits = []
     used = set()
     tables = 0
@@ -95,23 +95,19 @@ def early_model(late_text, shifts):
             continue
         arcs = [(first, last) for first, last in timing_groups(text, start, end)
                 if re.search(rf"\b({'|'.join(DELAY_TABLES)})\s*\(", text[first:last])]
-        related = {attribute(text[first:last], "related_pin") for first, last in arcs}
-        if len(related) > 1:
-            sys.exit(f"{pin} has delay arcs from {' and '.join(sorted(map(str, related)))}, so one early shift cannot serve it")
         for first, last in arcs:
             group = text[first:last]
+            related = attribute(group, "related_pin")
             for table, edge in DELAY_TABLES.items():
                 if not re.search(rf"\b{table}\s*\(", group):
                     continue
-                if (pin, edge) not in shifts:
-                    sys.exit(f"{pin} {edge}: the late model has a {table} table but there is no flat shift for it")
-                start_point, shift = shifts[pin, edge]
-                if start_point != attribute(group, "related_pin"):
-                    sys.exit(f"{pin} {edge}: the late arc is from {attribute(group, 'related_pin')}, the flat paths from {start_point}")
+                if (pin, edge, related) not in shifts:
+                    sys.exit(f"{pin} {edge}: the late model has a {table} table from {related} but there is no flat shift for it")
+                shift = shifts[pin, edge, related]
                 group, count = shift_tables(group, [table], shift)
                 if count != 1:
                     sys.exit(f"{pin} {edge}: {count} {table} tables in one arc")
-                used.add((pin, edge))
+                used.add((pin, edge, related))
                 tables += count
             edits.append((first, last, group))
     if not used:
@@ -127,6 +123,6 @@ if __name__ == "__main__":
     shifts = read_shifts(shift_path)
     text, used, tables = early_model(open(late_path).read(), shifts)
     open(early_path, "w").write(text)
-    largest = min(used, key=lambda key: shifts[key][1])
+    largest = min(used, key=lambda key: shifts[key])
     print(f"early model {early_path}: {tables} delay tables shifted, "
-          f"up to {-1000 * shifts[largest][1]:.1f} ps earlier ({largest[0]} {largest[1]})")
+          f"up to {-1000 * shifts[largest]:.1f} ps earlier ({largest[0]} {largest[1]})")

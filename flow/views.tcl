@@ -77,28 +77,39 @@ foreach port [all_outputs] {
   set name [get_full_name $port]
   foreach edge {rise fall} {
     # a path from an input port stands for a combinational arc, any other for its clock's port.
-    # the next search frees the path, so it is read at once.
-    set starts {}
+    # the bound on ctrl_rst_n puts its paths to the AXI ready and valid outputs in a group of
+    # their own, so an output can end one path of each group, and each start gets its own
+    # shift. the next search frees the paths, so they are read at once.
     set arrivals {}
     foreach side {max min} {
-      set path [find_timing_paths -${edge}_to $port -path_delay $side]
-      if {![llength $path]} continue
-      set start [get_property $path startpoint]
-      if {![get_property $start is_port]} {
-        set start [lindex [get_property [get_property $path startpoint_clock] sources] 0]
+      foreach path [find_timing_paths -${edge}_to $port -path_delay $side] {
+        set start [get_property $path startpoint]
+        if {![get_property $start is_port]} {
+          set start [lindex [get_property [get_property $path startpoint_clock] sources] 0]
+        }
+        set start [get_full_name $start]
+        set arrival [sta::time_sta_ui [$path data_arrival_time]]
+        if {[dict exists $arrivals $start $side]} {
+          set arrival [expr {$side eq "max" ? max($arrival, [dict get $arrivals $start $side]) : min($arrival, [dict get $arrivals $start $side])}]
+        }
+        dict set arrivals $start $side $arrival
       }
-      lappend starts [get_full_name $start]
-      lappend arrivals [sta::time_sta_ui [$path data_arrival_time]]
-    }
-    if {![llength $starts]} continue
-    if {[llength $starts] != 2} { utl::error FLW 703 "$name $edge has only one of its late and early paths" }
-    lassign $starts late_start early_start
-    if {$late_start ne $early_start} {
-      utl::error FLW 704 "$name $edge: the late path starts at $late_start and the early one at $early_start"
     }
 
-    lassign $arrivals late early
-    puts $shifts [join [list $name $edge $late_start {*}[lmap value [list $late $early [expr {$early - $late}]] { format %.5f $value }]] \t]
+    dict for {start sides} $arrivals {
+      if {![dict exists $sides max]} { utl::error FLW 703 "$name $edge has an early path from $start but no late one" }
+      set late [dict get $sides max]
+      # an input with no hold relation, such as a reset pin, has no early path, and its arc
+      # keeps the late delay
+      if {[dict exists $sides min]} {
+        set early [dict get $sides min]
+      } elseif {[get_property [get_ports $start] direction] eq "input"} {
+        set early $late
+      } else {
+        utl::error FLW 704 "$name $edge has a late path from $start but no early one"
+      }
+      puts $shifts [join [list $name $edge $start {*}[lmap value [list $late $early [expr {$early - $late}]] { format %.5f $value }]] \t]
+    }
   }
 }
 close $shifts
