@@ -160,15 +160,53 @@ for {set pass 0} {$pass < 30} {incr pass} {
 }
 
 # distance from every logic cell to its nearest centre
-set distances {}
-foreach {x y} $logic_points {
+proc nearest_centre {x y} {
   set best 1e9
-  foreach centre $centres {
+  set index 0
+  set k 0
+  foreach centre $::centres {
     lassign $centre cx cy
     set d [expr {abs($x - $cx) + abs($y - $cy)}]
-    if {$d < $best} { set best $d }
+    if {$d < $best} {
+      set best $d
+      set index $k
+    }
+    incr k
   }
-  lappend distances $best
+  return [list $index $best]
+}
+
+# coverage
+# k-means draws each centre to the weighted middle of its cells and does not bound the farthest
+# cell, so the centre nearest a cell over the limit is pulled toward it until the cell is 10 um
+# inside. a centre moves 30 um at most, so only cells within 40 um of the limit can be pushed
+# over it, and those are the ones followed.
+set followed {}
+foreach {x y} $logic_points {
+  if {[lindex [nearest_centre $x $y] 1] > $spare_distance_limit - 40.0} { lappend followed $x $y }
+}
+set pulled [lrepeat $spare_clusters 0.0]
+for {set pull 0} {$pull < 200} {incr pull} {
+  set far_d 0.0
+  foreach {x y} $followed {
+    lassign [nearest_centre $x $y] k d
+    if {$d > $far_d} { lassign [list $x $y $k $d] far_x far_y far_k far_d }
+  }
+  set excess [expr {$far_d - ($spare_distance_limit - 10.0)}]
+  if {$excess <= 0} break
+  set step [expr {min($excess, 30.0 - [lindex $pulled $far_k])}]
+  if {$step <= 0} break
+  lassign [lindex $centres $far_k] cx cy
+  set dx [expr {$far_x - $cx}]
+  set dy [expr {$far_y - $cy}]
+  lset centres $far_k [list [expr {$cx + $step * $dx / $far_d}] [expr {$cy + $step * $dy / $far_d}]]
+  lset pulled $far_k [expr {[lindex $pulled $far_k] + $step}]
+}
+puts [format "spare: %d pulls toward the farthest cells, centres moved up to %.1f um" $pull [tcl::mathfunc::max {*}$pulled]]
+
+set distances {}
+foreach {x y} $logic_points {
+  lappend distances [lindex [nearest_centre $x $y] 1]
 }
 set distances [lsort -real $distances]
 set largest [lindex $distances end]
