@@ -4,21 +4,22 @@ Limpet-WDM Integration Notes
 
 ``limpet_wdm`` is handed to chip integration as a hard block with its views for the slow, typical
 and fast corners. The chip carries three instances, one per carrier, and each is the same layout.
-These notes describe release 1.2, run spare-03: release 1.1's layout (run tree-03) with 624 spare
-cells in free sites and four cells sized up in place (run spare-01), and the fill laid again.
-Its RTL, constraints, floorplan, pins, power grid and clock tree are release 1.1's. Figures that
-name tree-03 were measured on release 1.1, whose ports and clock tree release 1.2 keeps, and those
-measured again on release 1.2 are given beside them. The figures are timed with the kit's
-standard-cell Liberty (revision 0.1.4). Timing, power and drop of the filled layout are those of
-its database before the fill, because the extraction passes over fill. The behaviour at the ports is given in the Limpet-WDM Interface, and the clocks, resets and floorplan in
-the Limpet-WDM Specification.
+These notes describe release 1.3, run reset-01: release 1.2's chain (the clock distribution of
+release 1.1, its trim and ECO rounds, the spare cells of release 1.2 and the fill) run again on the
+mended RTL, so every cell is placed and routed anew. Figures that name reset-01 were measured on
+release 1.3. Figures that name tree-03 or spare-03 were measured on releases 1.1 and 1.2 and were
+not measured again, and they stand as examples of what the same scripts give. The figures are
+timed with the kit's standard-cell Liberty (revision 0.1.4). Timing, power and drop of the filled
+layout are those of its database before the fill, because the extraction passes over fill. The
+behaviour at the ports is given in the Limpet-WDM Interface, and the clocks, resets and floorplan
+in the Limpet-WDM Specification.
 
 Hand-off views
 ==============
 
 ``make spare`` writes the views of the filled layout into ``build/limpet_wdm_spare1_fill1/views``,
-and ``make spare-filled-handoff`` adds the three reports of ``make power`` and fails unless the
-folder then holds exactly these files.
+and ``make spare-filled-handoff`` adds the three reports of ``make power`` and the clock skew report
+and fails unless the folder then holds exactly these files.
 
 .. list-table::
    :header-rows: 1
@@ -43,14 +44,17 @@ folder then holds exactly these files.
      - constraints of the functional and scan shift modes, with every port delay resolved
    * - ``limpet_wdm.scan.csv``
      - scan chains and shift settings
+   * - ``limpet_wdm.clock_skew.rpt``
+     - the skew allowed between the ``clk`` and ``ctrl_clk`` pins, with the worst slack of the
+       paths between the two clocks in each mode and corner
    * - ``power_full.rpt``, ``power_idle.rpt``, ``power_partial.rpt``
      - power at the three loads
 
-The database of the filled layout is that of tree-03's eco (``build/limpet_wdm_tree1_eco2``) in
-every cell, wire and via, with the metal fill added as fill objects, so every view but the GDS is
-the same as the eco's own. Against release 1.0.2 the abstract's pin shapes and the scan chains are
-unchanged, and the netlist, parasitics, models, pin antenna areas and constraints follow the new
-clock tree and hold repair.
+The database of the filled layout is that of the spare stage (``build/limpet_wdm_spare1``) in every
+cell, wire and via, with the metal fill added as fill objects, so every view but the GDS is the
+same as the spare stage's own. The pins are placed by the same script on the same outline as in
+release 1.2, and their shapes were not compared with release 1.2's. The netlist, parasitics,
+models, pin antenna areas, scan chain order and constraints follow the new placement.
 
 The parasitics are extracted with the kit's OpenRCX pattern rules, as sign-off extracts them.
 The slow and fast corners take the maximum and minimum capacitance by scaling that extraction in
@@ -98,8 +102,10 @@ Setup then takes the late arcs and hold the early ones. The two models differ on
 clock-to-output arcs. The late model takes each of them from the latest path to the output and the
 early model from the earliest one, measured on the flat block in the same session. The setup and
 hold arcs of the inputs and the clock tree paths are the same in both. Each early arc is the late
-table moved by one constant for its pin and edge, measured at the constraints' 10 fF load. At
-other loads the early arc carries the late path's slope and output slew.
+table moved by one constant for its pin, edge and related pin, measured at the constraints' 10 fF
+load. At other loads the early arc carries the late path's slope and output slew. The five AXI
+ready and valid outputs also have a combinational arc from ``ctrl_rst_n``, which is the same in
+both models, because the constraints give that pin no hold relation.
 
 ``make compare-views`` times the two models of each corner in a wrapper, read as maximum and
 minimum library as above, and the flat routed block at the same corner with the same plain

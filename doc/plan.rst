@@ -1290,9 +1290,13 @@ the logic cells are within 175 um.
 The clusters are placed where the logic is, weighted toward the control logic. Logic cells are
 gathered on 20 um bins, where a cell of a control unit or a clock gate and the driver of a clock
 gate's enable weigh three and every other logic cell one. A weighted k-means with Manhattan
-distance, seeded farthest-first from the weighted centre, gives the 48 centres. On release 1.1's
-placement the largest distance is 243 um and the 95th percentile 158 um at the centres, and 247 um
-and 158 um at the clusters' placed cells (run spare-01).
+distance, seeded farthest-first from the weighted centre, gives the 48 centres. K-means bounds no
+cell's distance, so the centre nearest a cell over 250 um is then pulled toward it until the cell
+is 10 um inside, each centre by 30 um at most. On release 1.1's placement k-means alone gave a
+largest distance of 243 um and a 95th percentile of 158 um at the centres, and 247 um and 158 um
+at the clusters' placed cells (run spare-01). On release 1.3's placement it left 256 um, and two
+pulls of up to 15.8 um gave 240 um and 161 um at the centres, and 245 um and 161 um at the placed
+cells (run reset-01).
 
 .. list-table:: Clusters along the core, run spare-01
    :header-rows: 1

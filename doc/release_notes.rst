@@ -5,7 +5,58 @@ Limpet-WDM Release Notes
 Limpet-WDM is released as the hard block ``limpet_wdm`` on IHP SG13G2. A release is a commit of
 this repository from which one ``make signoff`` in a fresh clone, with an empty build folder,
 rebuilds the database of a named run and ends with SIGNOFF PASS under the release bars. The run
-records under ``runs/`` give the causes, reports and figures behind each release.
+records under ``runs/`` give the causes, reports and figures behind each release. Releases 1.0.2 to
+1.2 share the RTL frozen at commit 4505d87, and release 1.3 mends it, so ``make signoff
+RELEASE=1.1`` and ``make signoff RELEASE=1.0.2`` give the earlier layouts only at their own commits.
+
+Release 1.3
+===========
+
+Release 1.3 is commit @COMMIT@, the layout of run reset-01 (runs/reset-01.rst). It mends the AXI
+slave's ready and valid outputs during a control reset and hands over the skew that the block
+allows between its two clock pins. Release 1.2's chain runs again from synthesis on the mended RTL:
+the flow with the clock distribution, the trim, two ECO rounds, the spare cells and the fill. The
+floorplan, pins, power grid, stage scripts and sign-off bars are release 1.2's, with one change to
+the spare stage. Every cell is placed and routed anew, so the chip takes the whole layout and all
+its views again, not a metal change.
+
+Control reset at the AXI outputs
+--------------------------------
+
+In releases 1.0 to 1.2, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready`` and a waiting
+``s_axi_bvalid`` or ``s_axi_rvalid`` stayed high over the first two ``ctrl_clk`` edges that sampled
+``ctrl_rst_n`` low, because the slave cleared them from its reset synchronizer's output. A master
+that was not in reset could have a write taken in those cycles and then dropped by the reset
+without a response. In release 1.3 each of the five outputs is ANDed with the ``ctrl_rst_n`` pin,
+so they are low for as long as the pin is low (Limpet-WDM Specification, section Resets). The path
+from the pin to the five outputs is bounded by one ``ctrl_clk`` period, as every path from the pin
+is, and the timing models carry it as a combinational arc from ``ctrl_rst_n``. The core-side ports
+keep their behaviour: ``dsp_ready`` and ``sm_valid`` fall within three ``clk`` edges of ``rst_n``
+falling, as the Limpet-WDM Interface states.
+
+Clock pin skew
+--------------
+
+The hand-off adds ``limpet_wdm.clock_skew.rpt``, the worst setup and hold slack of the paths between
+``clk`` and ``ctrl_clk`` in each mode and corner of the final layout, and from them how far the
+``ctrl_clk`` edge may arrive before or after the ``clk`` edge at the block's pins. The Limpet-WDM
+Integration Notes, sections Clocks and What the chip provides, give the figures.
+
+Spare stage
+-----------
+
+The weighted k-means that places the spare clusters bounds no cell's distance, and on the new
+placement it left a logic cell 256 um from its nearest centre, over the plan's 250 um, which stops
+the stage. The stage now pulls the centre nearest such a cell toward it until the cell is 10 um
+inside the limit. Two pulls of up to 15.8 um were needed, and ``make check-spares`` measures 245 um
+at most and 161 um at the 95th percentile.
+
+Sign-off
+--------
+
+@SIGNOFF@
+
+@TABLE@
 
 Release 1.2
 ===========
@@ -14,8 +65,9 @@ Release 1.2 is commit 1536fd0, the layout of run spare-03 (runs/spare-01-03.rst)
 routed database with 624 spare cells for metal-only ECOs and four cells of the user table's
 admission paths sized up in place (run spare-01), and the fill laid again clear of more of the
 nets near their setup limit. No cell of release 1.1 moves, and the RTL, constraints, floorplan,
-pins, power grid, clock tree and sign-off bars are release 1.1's. Releases 1.1 and 1.0.2 stay
-buildable from the same checkout (``make signoff RELEASE=1.1`` and ``make signoff RELEASE=1.0.2``).
+pins, power grid, clock tree and sign-off bars are release 1.1's. At commit 1536fd0, releases 1.1
+and 1.0.2 stay buildable from the same checkout (``make signoff RELEASE=1.1`` and ``make signoff
+RELEASE=1.0.2``).
 
 Spare cells
 -----------
@@ -88,8 +140,9 @@ Release 1.1
 Release 1.1 is commit 0cd827c, the layout of run tree-03 (runs/tree-01-03.rst). It replaces
 release 1.0.2's clock tree with a distribution designed from the floorplan (Limpet-WDM
 Specification, section Clock tree) and keeps everything else of release 1.0.2: the RTL (frozen at
-commit 4505d87), constraints, floorplan, pins, power grid, fill method and sign-off bars. Release
-1.0.2 stays buildable from the same checkout (``make filled``, and ``make signoff RELEASE=1.0.2``).
+commit 4505d87), constraints, floorplan, pins, power grid, fill method and sign-off bars. At commit
+0cd827c, release 1.0.2 stays buildable from the same checkout (``make filled``, and ``make signoff
+RELEASE=1.0.2``).
 
 Clock distribution
 ------------------
