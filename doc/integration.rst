@@ -255,9 +255,50 @@ Clocks
 
 ``clk`` (117.96 MHz) and ``ctrl_clk`` (58.98 MHz) must come from one source with their rising
 edges aligned, ``ctrl_clk`` at half the rate. Paths between the two domains are timed as
-synchronous paths, so the chip must deliver both clocks to the block's pins with their edges
-aligned within the skew that its own clock plan allows for. Both trees are balanced to each other
-at the slow corner, and the SRAM clock pins are placed about 0.5 ns ahead of the ``clk`` registers.
+synchronous paths with both edges at their pins at the same time, and the timing models hold no
+path between the two clocks, so the chip's timing through the models does not see them. The chip
+must therefore deliver the ``ctrl_clk`` edge at its pin no more than 0.032 ns before and 0.140 ns
+after the ``clk`` edge at its pin, at every corner (reset-01). Both trees are balanced to each
+other at the slow corner, and the SRAM clock pins are placed about 0.5 ns ahead of the ``clk``
+registers.
+
+Each limit is the smallest slack that the skew takes from, over both modes and the three corners.
+An early ``ctrl_clk`` edge takes from the hold of the request, address, data and strobe paths into
+``u_regs`` and from the setup of the acknowledgement, read data and core reset state paths into
+``u_axi_slave``, and a late one from the other two. ``limpet_wdm.clock_skew.rpt`` in the hand-off
+gives each of those slacks with its path, as ``make handoff`` measures them on the final layout.
+
+.. list-table:: Worst slack between the clocks in the functional mode (ns, reset-01)
+   :header-rows: 1
+
+   * - paths
+     - check
+     - slow
+     - typical
+     - fast
+   * - ``ctrl_clk`` to ``clk`` (request into ``u_regs``)
+     - setup
+     - 6.040
+     - 6.969
+     - 7.466
+   * - ``ctrl_clk`` to ``clk``
+     - hold
+     - 0.506
+     - 0.186
+     - 0.032
+   * - ``clk`` to ``ctrl_clk`` (acknowledgement into ``u_axi_slave``)
+     - setup
+     - 5.250
+     - 6.344
+     - 6.924
+   * - ``clk`` to ``ctrl_clk``
+     - hold
+     - 0.140
+     - 0.170
+     - 0.153
+
+Scan shift times the same hold paths with the same slack and has no setup path from ``clk`` to
+``ctrl_clk``.
 
 ``clk`` enters at its pin in the middle of the north edge and drives one ``sg13g2_buf_16`` beside
 the pin, the root of the block's distribution. The root drives three ``sg13g2_buf_16`` at the centre
@@ -533,7 +574,9 @@ What the chip provides
 ======================
 
 - ``clk`` and ``ctrl_clk`` from one source with aligned rising edges, delivered with the latency
-  that the block's insertion delay asks for, and both running through every reset.
+  that the block's insertion delay asks for, the ``ctrl_clk`` edge at its pin within 0.032 ns
+  before and 0.140 ns after the ``clk`` edge at its pin at every corner, and both running through
+  every reset.
 - ``rst_n`` and ``ctrl_rst_n`` held low for at least their minimum lengths.
 - ``scan_en`` and ``test_mode`` held at 0 outside test.
 - Drivers and loads within the budgets above. The block's constraints assume an

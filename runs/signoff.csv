@@ -64,21 +64,21 @@ limpet_wdm_spare1,bench_lanes,2
 limpet_wdm_spare1,bench_latency_cycles,55
 limpet_wdm_spare1,bench_load_end_ns,221628
 limpet_wdm_spare1,bench_load_start_ns,13264
-limpet_wdm_spare1,cell_area_um2,937535
+limpet_wdm_spare1,cell_area_um2,935869
 limpet_wdm_spare1,core_area_um2,3.46778e+06
 limpet_wdm_spare1,die_area_um2,3.5721e+06
-limpet_wdm_spare1,excepted_endpoints,7318
-limpet_wdm_spare1,exceptions,12
+limpet_wdm_spare1,excepted_endpoints,7343
+limpet_wdm_spare1,exceptions,13
 limpet_wdm_spare1,finger_lane_cycles,64
-limpet_wdm_spare1,hold_slack_ns,0.030013
+limpet_wdm_spare1,hold_slack_ns,0.030458
 limpet_wdm_spare1,latency_slack_cycles,5
 limpet_wdm_spare1,max_delays_ns,50.431
 limpet_wdm_spare1,period_ns,8.477
-limpet_wdm_spare1,power_mw,22.3307
-limpet_wdm_spare1,setup_slack_ns,0.032863
-limpet_wdm_spare1,synth_cells,40834
+limpet_wdm_spare1,power_mw,22.5312
+limpet_wdm_spare1,setup_slack_ns,0.109614
+limpet_wdm_spare1,synth_cells,40842
 limpet_wdm_spare1,timed_endpoints,39964
-limpet_wdm_spare1,wire_length_um,3.27588e+06
+limpet_wdm_spare1,wire_length_um,3.27202e+06
 limpet_wdm_tree1,bench_finger_cycles,32
 limpet_wdm_tree1,bench_lanes,2
 limpet_wdm_tree1,bench_latency_cycles,55
