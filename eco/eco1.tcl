@@ -51,6 +51,29 @@ set eco_hold_margin 0.03
 remove_fillers
 global_route -start_incremental
 
+# max capacitance
+# the flow repairs with estimated wire, so a long routed net can load its driver over the
+# liberty limit, as an sram read data pin did in run reset-01. a buffer beside the driver takes
+# every load of such a net.
+report_check_types -max_capacitance -violators > $eco/capacitance_before.rpt
+set channel [open $eco/capacitance_before.rpt]
+set capacitance_lines [split [read $channel] \n]
+close $channel
+set capped 0
+set units [expr {double([$block getDbUnitsPerMicron])}]
+foreach line $capacitance_lines {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} continue
+  set driver [get_pins $name]
+  set net [get_nets -of_objects $driver]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins $loads \
+    -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name cap_eco_$capped -net_name cap_eco_net_$capped
+  puts "capacitance $name: [llength $loads] loads moved behind a buffer"
+  incr capped
+}
+puts "eco: $capped buffers for capacitance"
+
 # setup at the slow corner, by sizing and pin swaps where they suffice
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10
 
