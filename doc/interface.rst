@@ -229,7 +229,7 @@ rules.
    * - core in reset, up to the third ``clk`` edge that samples ``rst_n`` high, at which it rises
        to discard
      - low
-   * - ``LANES`` 2, the cycle after an accepted beat of a finger
+   * - inside a finger, ``LANES`` 2, and the cycle after its beat 15
      - low in the cycle after each accepted beat of a finger, beat 15 included (with or without
        ``dsp_last``), high otherwise. This row comes before the boundary and discarding rows.
    * - discarding beats after a core reset or after a finger without ``dsp_last`` on beat 15
