@@ -433,7 +433,7 @@ filled-%: filled
 # designed from the floorplan, the trim of its clock groups on the routed database, the eco and
 # the fill, each in a build folder of its own, with the release's tree and power goals judged
 TREE ?= tree1
-TREE_RUN ?= reset-01
+TREE_RUN ?= reset-02
 TREE_BUILD := build/$(DESIGN)_$(TREE)
 TREE_TRIM_BUILD := $(TREE_BUILD)_trim
 TREE_REPAIR_BUILD := $(TREE_BUILD)_$(ECO)
@@ -474,7 +474,7 @@ tree-filled-%:
 # spare cells for metal-only ecos, from release 1.2 on, placed into the routed database of
 # release 1.1's chain and routed to their tie cells, with the fill on the result
 SPARE ?= spare1
-SPARE_RUN ?= reset-01
+SPARE_RUN ?= reset-02
 SPARE_BUILD := build/$(DESIGN)_$(SPARE)
 SPARE_FILL_BUILD := $(SPARE_BUILD)_$(FILL)
 SPARE_MAKE = $(MAKE) BUILD=$(SPARE_BUILD) ECO_BASE=$(TREE_ECO_BUILD) ECO=spare RELEASE_SETTINGS=flow/settings_tree.tcl \

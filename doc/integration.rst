@@ -4,11 +4,14 @@ Limpet-WDM Integration Notes
 
 ``limpet_wdm`` is handed to chip integration as a hard block with its views for the slow, typical
 and fast corners. The chip carries three instances, one per carrier, and each is the same layout.
-These notes describe release 1.3, run reset-01: release 1.2's chain (the clock distribution of
-release 1.1, its trim and ECO rounds, the spare cells of release 1.2 and the fill) run again on the
-mended RTL, so every cell is placed and routed anew. Figures that name reset-01 were measured on
-release 1.3. Figures that name tree-03 or spare-03 were measured on releases 1.1 and 1.2 and were
-not measured again, and they stand as examples of what the same scripts give. The figures are
+These notes describe the layout of release 1.3, run reset-02, which is not yet signed off:
+release 1.2's chain (the clock distribution of release 1.1, its trim and ECO rounds, the spare
+cells of release 1.2 and the fill) run again on the mended RTL, so every cell is placed and routed
+anew. Figures that name reset-02 were measured on it, and those that name reset-01 on the same
+chain before one buffer that the ECO rounds add for a capacitance miss (runs/reset-01.rst).
+Figures that name tree-03 or spare-03 were measured on releases 1.1 and 1.2 and were not measured
+again, and they stand as examples of what the same scripts give. Release 1.2 (commit 1536fd0) is
+the last signed-off release, and its notes stand at that commit. The figures are
 timed with the kit's standard-cell Liberty (revision 0.1.4). Timing, power and drop of the filled
 layout are those of its database before the fill, because the extraction passes over fill. The
 behaviour at the ports is given in the Limpet-WDM Interface, and the clocks, resets and floorplan
@@ -61,7 +64,7 @@ The slow and fast corners take the maximum and minimum capacitance by scaling th
 the SPEF unit line, so a reader of the files must apply ``*C_UNIT``. Resistance is nominal at every
 corner. For run tree-03 the three files equal sign-off's, apart from the date line.
 
-.. list-table:: Signal wire capacitance (tree-03)
+.. list-table:: Signal wire capacitance (reset-01)
    :header-rows: 1
 
    * - corner
@@ -69,13 +72,13 @@ corner. For run tree-03 the three files equal sign-off's, apart from the date li
      - wire capacitance (pF)
    * - slow
      - 1.12 PF
-     - 588.341
+     - 590.370
    * - typical
      - 1 PF
-     - 525.304
+     - 527.116
    * - fast
      - 0.88 PF
-     - 462.268
+     - 463.862
 
 Each pair of timing models is written from its own corner's SPEF and the functional constraints,
 in a session that has only that corner loaded, so the fast models never carry slow delays. The models
@@ -246,8 +249,8 @@ Supplies
 VDD and VSS are the block pins on TopMetal1 straps that run north-south over the whole core, 4 um
 wide and 75.6 um apart for each net. The chip's TopMetal2 straps are expected to run east-west over
 the block and to join the TopMetal1 straps where they cross. The block draws nothing on TopMetal2.
-Static IR drop inside the block, fed at crossings every 150 um, is 0.085% on VSS and 0.058% on VDD
-at full load (sign-off, tree-03). That share of the 3% limit is the block's own, and the chip's drop
+Static IR drop inside the block, fed at crossings every 150 um, is at most 0.068% (0.82 mV) at
+full load (sign-off, reset-01), against 0.085% on VSS and 0.058% on VDD in tree-03. That share of the 3% limit is the block's own, and the chip's drop
 adds to it.
 
 Clocks
@@ -257,8 +260,8 @@ Clocks
 edges aligned, ``ctrl_clk`` at half the rate. Paths between the two domains are timed as
 synchronous paths with both edges at their pins at the same time, and the timing models hold no
 path between the two clocks, so the chip's timing through the models does not see them. The chip
-must therefore deliver the ``ctrl_clk`` edge at its pin no more than 0.032 ns before and 0.140 ns
-after the ``clk`` edge at its pin, at every corner (reset-01). Both trees are balanced to each
+must therefore deliver the ``ctrl_clk`` edge at its pin no more than 0.036 ns before and 0.143 ns
+after the ``clk`` edge at its pin, at every corner (reset-02). Both trees are balanced to each
 other at the slow corner, and the SRAM clock pins are placed about 0.5 ns ahead of the ``clk``
 registers.
 
@@ -268,7 +271,7 @@ An early ``ctrl_clk`` edge takes from the hold of the request, address, data and
 ``u_axi_slave``, and a late one from the other two. ``limpet_wdm.clock_skew.rpt`` in the hand-off
 gives each of those slacks with its path, as ``make handoff`` measures them on the final layout.
 
-.. list-table:: Worst slack between the clocks in the functional mode (ns, reset-01)
+.. list-table:: Worst slack between the clocks in the functional mode (ns, reset-02)
    :header-rows: 1
 
    * - paths
@@ -278,23 +281,23 @@ gives each of those slacks with its path, as ``make handoff`` measures them on t
      - fast
    * - ``ctrl_clk`` to ``clk`` (request into ``u_regs``)
      - setup
-     - 6.040
+     - 6.041
      - 6.969
-     - 7.466
+     - 7.467
    * - ``ctrl_clk`` to ``clk``
      - hold
-     - 0.506
-     - 0.186
-     - 0.032
+     - 0.520
+     - 0.193
+     - 0.036
    * - ``clk`` to ``ctrl_clk`` (acknowledgement into ``u_axi_slave``)
      - setup
      - 5.250
-     - 6.344
+     - 6.345
      - 6.924
    * - ``clk`` to ``ctrl_clk``
      - hold
-     - 0.140
-     - 0.170
+     - 0.143
+     - 0.171
      - 0.153
 
 Scan shift times the same hold paths with the same slack and has no setup path from ``clk`` to
@@ -306,12 +309,12 @@ of the core, which drive a west spine, an east spine and a middle branch along t
 band. The spines feed the units' root gates, the taps of the free-running registers and the four
 SRAM column taps, and the tree builder's subtrees lie only below them. The chip's tree must allow
 for the insertion delay of the table below at each corner, with the ``clk`` registers spread over
-0.355 ns at the slow corner, 0.211 ns typical and 0.191 ns fast (tree-03). The SRAM clock pins lead
-the ``clk`` register mean by 0.486 to 0.625 ns at the slow corner, 0.263 to 0.376 ns typical and
-0.123 to 0.219 ns fast. The ``ctrl_clk`` registers are balanced to the ``clk`` mean at the slow
-corner and spread over 0.183 ns at slow, 0.104 ns typical and 0.060 ns fast.
+0.409 ns at the slow corner, 0.339 ns typical and 0.305 ns fast (reset-01). The SRAM clock pins lead
+the ``clk`` register mean by 0.349 to 0.563 ns at the slow corner, 0.129 to 0.338 ns typical and
+0.003 to 0.194 ns fast. The ``ctrl_clk`` registers stand 0.065 ns after the ``clk`` mean at the
+slow corner and spread over 0.151 ns at slow, 0.074 ns typical and 0.039 ns fast.
 
-.. list-table:: Insertion delay at the registers (``make check-final``, tree-03)
+.. list-table:: Insertion delay at the registers (``make check-final``, reset-01)
    :header-rows: 1
 
    * - clock
@@ -321,40 +324,39 @@ corner and spread over 0.183 ns at slow, 0.104 ns typical and 0.060 ns fast.
      - maximum (ns)
    * - ``clk``
      - slow
-     - 2.351
-     - 2.487
-     - 2.706
+     - 2.411
+     - 2.554
+     - 2.821
    * - ``clk``
      - typical
-     - 1.484
-     - 1.578
-     - 1.694
+     - 1.527
+     - 1.620
+     - 1.866
    * - ``clk``
      - fast
-     - 0.982
-     - 1.058
-     - 1.173
+     - 1.005
+     - 1.087
+     - 1.310
    * - ``ctrl_clk``
      - slow
-     - 2.427
-     - 2.494
-     - 2.611
+     - 2.565
+     - 2.619
+     - 2.717
    * - ``ctrl_clk``
      - typical
-     - 1.508
-     - 1.556
-     - 1.612
+     - 1.602
+     - 1.633
+     - 1.676
    * - ``ctrl_clk``
      - fast
-     - 1.014
-     - 1.047
-     - 1.074
+     - 1.078
+     - 1.099
+     - 1.117
 
 The insertion delays count from the clock pin, with the 5% late derate of the constraints. The port
-budgets count from the mean arrival midway between early and late, which the sign-off of tree-03
-reads as 2.334 ns at slow, 1.476 ns typical and 0.987 ns fast for ``clk``, and 2.351, 1.464 and
-0.984 ns for ``ctrl_clk``. The chip's clock tree must allow for that latency at the block's clock
-pins.
+budgets count from the mean arrival midway between early and late at a reference register, which
+the sign-off of reset-01 reads as 2.470 ns for ``clk`` at the slow corner. The chip's clock tree
+must allow for that latency at the block's clock pins.
 
 Interfaces
 ==========
@@ -405,11 +407,11 @@ asserts just after a ``ctrl_clk`` edge has them low at the AXI master by the nex
 The project's SDCs set each budget against the register nearest the tree's mean arrival through a
 helper of the sign-off tool. The hand-off SDCs are written from the database instead, so every port
 delay is a number against a named register clock pin (``-reference_pin``) and the files source
-nothing. In tree-03 the register is the one nearest the mean at all three corners at once
-(``u_user_table.g_entry[124].entry_programmed_expected[4]`` for ``clk`` and
-``u_axi_slave.req_wstrb[3]`` for ``ctrl_clk``). ``make spare-filled-check-handoff-sdc`` times the
-block with both in each mode and corner, and finds the slacks of tree-03 within 6.9 ps, the gap
-between that choice and a one-corner session's.
+nothing. In reset-01 the register is the one nearest the mean at all three corners at once
+(``u_distrib.g_side[1].last_q`` for ``clk`` and ``u_axi_slave.req_wdata[0]`` for ``ctrl_clk``).
+``make spare-filled-check-handoff-sdc`` times the block with both in each mode and corner, and
+finds the slacks of reset-01 within 11.3 ps, the gap between that choice and a one-corner
+session's.
 
 Resets
 ======
@@ -512,13 +514,15 @@ replacing the metal and via masks.
 Power
 =====
 
-The figures of this section are from run tree-03 (``make tree-filled-power``). At the typical
+The split and the figures of this paragraph are from run tree-03 (``make tree-filled-power``). At the typical
 corner (1.20 V, 25 C), with the typical parasitics and over one Walsh symbol of the testbench's runs
 on the final netlist, the standard cells draw 21.88 mW at full load, 1.53 mW at idle (7.0%, limit
 15%) and 6.67 mW with 128 finger slots active (30.5%, limit 40%). 99.0% of the 7,767 flops are
 behind clock gates (limit 90%). The SRAMs draw 0.41 mW at full load. The split below is in mW.
 Release 1.2 (spare-03, ``make spare-filled-power``) draws 21.89 mW at full load, 1.53 mW at idle
-and 6.68 mW with 128 finger slots, of which its 864 spare and tie cells leak 0.1 uW.
+and 6.68 mW with 128 finger slots, of which its 864 spare and tie cells leak 0.1 uW. Release 1.3's
+layout (reset-01) draws 22.09 mW at full load, 1.71 mW at idle (7.7%) and 6.86 mW with 128 finger
+slots (31.1%).
 
 .. list-table::
    :header-rows: 1
@@ -574,8 +578,8 @@ What the chip provides
 ======================
 
 - ``clk`` and ``ctrl_clk`` from one source with aligned rising edges, delivered with the latency
-  that the block's insertion delay asks for, the ``ctrl_clk`` edge at its pin within 0.032 ns
-  before and 0.140 ns after the ``clk`` edge at its pin at every corner, and both running through
+  that the block's insertion delay asks for, the ``ctrl_clk`` edge at its pin within 0.036 ns
+  before and 0.143 ns after the ``clk`` edge at its pin at every corner, and both running through
   every reset.
 - ``rst_n`` and ``ctrl_rst_n`` held low for at least their minimum lengths.
 - ``scan_en`` and ``test_mode`` held at 0 outside test.

@@ -12,13 +12,14 @@ RELEASE=1.1`` and ``make signoff RELEASE=1.0.2`` give the earlier layouts only a
 Release 1.3
 ===========
 
-Release 1.3 is commit @COMMIT@, the layout of run reset-01 (runs/reset-01.rst). It mends the AXI
+Release 1.3 is not yet released: its layout is run reset-02 (runs/reset-01.rst), which this
+commit's ``make signoff`` builds, and its fresh-clone sign-off has not been run. It mends the AXI
 slave's ready and valid outputs during a control reset and hands over the skew that the block
 allows between its two clock pins. Release 1.2's chain runs again from synthesis on the mended RTL:
 the flow with the clock distribution, the trim, two ECO rounds, the spare cells and the fill. The
-floorplan, pins, power grid, stage scripts and sign-off bars are release 1.2's, with one change to
-the spare stage. Every cell is placed and routed anew, so the chip takes the whole layout and all
-its views again, not a metal change.
+floorplan, pins, power grid, stage scripts and sign-off bars are release 1.2's, with a change to
+the spare stage and one to the ECO rounds. Every cell is placed and routed anew, so the chip takes
+the whole layout and all its views again, not a metal change.
 
 Control reset at the AXI outputs
 --------------------------------
@@ -42,6 +43,16 @@ The hand-off adds ``limpet_wdm.clock_skew.rpt``, the worst setup and hold slack 
 ``ctrl_clk`` edge may arrive before or after the ``clk`` edge at the block's pins. The Limpet-WDM
 Integration Notes, sections Clocks and What the chip provides, give the figures.
 
+Capacitance in the ECO rounds
+-----------------------------
+
+The whole sign-off of run reset-01 failed on one pin: ``g_bank[1].u_bank.u_sram.u_macro/A_DOUT[27]``
+drove 67.75 fF against its limit of 64 fF at the slow corner, on a routed wire to one load across
+the block, which the flow's repair had sized with estimated wire. The ECO rounds now read the pins
+over their capacitance limit on the extracted parasitics and put an ``sg13g2_buf_4`` beside each
+such driver before the setup repair. In run reset-02 the first round buffered that pin and the
+second found none.
+
 Spare stage
 -----------
 
@@ -54,9 +65,47 @@ at most and 161 um at the 95th percentile.
 Sign-off
 --------
 
-@SIGNOFF@
+``signoff/limpet_wdm_spare1.toml`` stays the release configuration, with the record of its figures
+(``runs/signoff.csv``) and the clock tree goals in ``signoff/pending`` brought to the new layout.
+``make signoff`` of run reset-01 in its working clone passed 30 checks, caught 10 planted faults,
+passed the density run with TopMetal2 open as the chip's and all 18 of the project's own checks,
+and failed one check, electrical, on the SRAM pin above, which also failed the platform's timing.
+Run reset-02 adds the buffer for that pin. The fresh-clone ``make signoff`` of release 1.3 has not
+been run, so release 1.3 is not signed off.
 
-@TABLE@
+.. list-table:: Release 1.3's layout (reset-01) against release 1.2 (spare-03)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3's layout
+   * - worst setup slack, slow corner, sign-off
+     - +0.033 ns
+     - +0.110 ns
+   * - worst hold slack, sign-off
+     - +0.030 ns
+     - +0.030 ns
+   * - standard-cell power at idle, 128 finger slots, full load
+     - 1.53, 6.68, 21.89 mW
+     - 1.71, 6.86, 22.09 mW
+   * - ``clk`` mean insertion delay, skew, slow corner
+     - 2.488 ns, 0.355 ns
+     - 2.554 ns, 0.409 ns
+   * - SRAM clock pins ahead of the register mean, slow corner
+     - 0.486 to 0.625 ns
+     - 0.349 to 0.563 ns
+   * - hold delay cells
+     - 1,089
+     - 1,179
+   * - spare cells, largest distance from a logic cell
+     - 624 in 48 clusters, 247 um
+     - 624 in 48 clusters, 245 um
+   * - allowed ``ctrl_clk`` pin skew against ``clk``
+     - not stated
+     - 0.036 ns early, 0.143 ns late (reset-02)
+
+The mean insertion delay, the SRAM lead and the hold delay cells miss goals of release 1.1 that
+release 1.2 met or held at release 1.1's figures (runs/reset-01.rst, section Clock tree goals).
 
 Release 1.2
 ===========

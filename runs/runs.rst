@@ -296,6 +296,33 @@ Routing columns stay empty until a run reaches global routing.
      - as spare-01
      - as spare-01
      - `trial-01`_
+   * - reset-01
+     - 80a8258 to f872afc (RTL with the control reset at the AXI outputs)
+     - 2
+     - release 1.2's chain from synthesis: clock distribution, trim, two eco rounds, spare cells,
+       fill, GDS, views and make signoff in a working clone: SIGNOFF FAIL on electrical alone (an
+       SRAM read data pin at 67.75 fF of 64), all 18 own checks and the density run passed
+     - +0.110 (sign-off, kit's Liberty), +0.275 (platform's); +0.088 with the fill as grounded metal
+     - 0
+     - +0.030 (sign-off, fast, kit's Liberty), +0.057 (platform's)
+     - 0
+     - 0 (the kit's deck), density met but on TopMetal2, which is the chip's
+     - 935,869
+     - 52,648 (864 spare and tie cells)
+     - `reset-01 and reset-02`_
+   * - reset-02
+     - cbf7f50, on the trim of reset-01
+     - 2
+     - the eco rounds with a buffer for the capacitance miss, spare cells, fill, GDS, views; slack,
+       electrical, frozen, placement and size in a working clone, no fresh-clone sign-off
+     - +0.110 (sign-off, kit's Liberty)
+     - 0
+     - +0.030 (sign-off, fast, kit's Liberty)
+     - 0
+     - not run
+     - 935,889
+     - 52,650 (864 spare and tie cells)
+     - `reset-01 and reset-02`_
 
 Figures marked sign-off up to route-05 read the Liberty of the OpenROAD flow scripts' platform
 (revision 0.1.3), as release 1.0's sign-off did. The flow's own figures, and every figure of
@@ -313,6 +340,7 @@ the late and early models of fill-01 likewise (`fill-01`_).
 .. _tree-01 to tree-03: tree-01-03.rst
 .. _spare-01 to spare-03: spare-01-03.rst
 .. _trial-01: trial-01.rst
+.. _reset-01 and reset-02: reset-01.rst
 .. _views of route-04: views-route04.rst
 .. _place-01 and place-02: place-01-02.rst
 .. _route-01: route-01.rst
