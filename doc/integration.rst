@@ -4,14 +4,13 @@ Limpet-WDM Integration Notes
 
 ``limpet_wdm`` is handed to chip integration as a hard block with its views for the slow, typical
 and fast corners. The chip carries three instances, one per carrier, and each is the same layout.
-These notes describe the layout of release 1.3, run reset-02, which is not yet signed off:
-release 1.2's chain (the clock distribution of release 1.1, its trim and ECO rounds, the spare
-cells of release 1.2 and the fill) run again on the mended RTL, so every cell is placed and routed
-anew. Figures that name reset-02 were measured on it, and those that name reset-01 on the same
-chain before one buffer that the ECO rounds add for a capacitance miss (runs/reset-01.rst).
-Figures that name tree-03 or spare-03 were measured on releases 1.1 and 1.2 and were not measured
-again, and they stand as examples of what the same scripts give. Release 1.2 (commit 1536fd0) is
-the last signed-off release, and its notes stand at that commit. The figures are
+These notes describe release 1.3, commit 0bf74e9, run reset-02: release 1.2's chain (the clock
+distribution of release 1.1, its trim and ECO rounds, the spare cells of release 1.2 and the fill)
+run again on the mended RTL, so every cell is placed and routed anew. Figures that name reset-02
+were measured in its release sign-off, and those that name reset-01 on the same chain before one
+buffer that the ECO rounds add for a capacitance miss (runs/reset-01.rst). Figures that name
+tree-03 or spare-03 were measured on releases 1.1 and 1.2 and were not measured again, and they
+stand as examples of what the same scripts give. Release 1.2's notes stand at its commit, 1536fd0. The figures are
 timed with the kit's standard-cell Liberty (revision 0.1.4). Timing, power and drop of the filled
 layout are those of its database before the fill, because the extraction passes over fill. The
 behaviour at the ports is given in the Limpet-WDM Interface, and the clocks, resets and floorplan
@@ -64,7 +63,7 @@ The slow and fast corners take the maximum and minimum capacitance by scaling th
 the SPEF unit line, so a reader of the files must apply ``*C_UNIT``. Resistance is nominal at every
 corner. For run tree-03 the three files equal sign-off's, apart from the date line.
 
-.. list-table:: Signal wire capacitance (reset-01)
+.. list-table:: Signal wire capacitance (reset-02)
    :header-rows: 1
 
    * - corner
@@ -72,13 +71,13 @@ corner. For run tree-03 the three files equal sign-off's, apart from the date li
      - wire capacitance (pF)
    * - slow
      - 1.12 PF
-     - 590.370
+     - 590.362
    * - typical
      - 1 PF
-     - 527.116
+     - 527.109
    * - fast
      - 0.88 PF
-     - 463.862
+     - 463.856
 
 Each pair of timing models is written from its own corner's SPEF and the functional constraints,
 in a session that has only that corner loaded, so the fast models never carry slow delays. The models
@@ -250,7 +249,7 @@ VDD and VSS are the block pins on TopMetal1 straps that run north-south over the
 wide and 75.6 um apart for each net. The chip's TopMetal2 straps are expected to run east-west over
 the block and to join the TopMetal1 straps where they cross. The block draws nothing on TopMetal2.
 Static IR drop inside the block, fed at crossings every 150 um, is at most 0.068% (0.82 mV) at
-full load (sign-off, reset-01), against 0.085% on VSS and 0.058% on VDD in tree-03. That share of the 3% limit is the block's own, and the chip's drop
+full load (sign-off, reset-02), against 0.085% on VSS and 0.058% on VDD in tree-03. That share of the 3% limit is the block's own, and the chip's drop
 adds to it.
 
 Clocks
@@ -309,12 +308,12 @@ of the core, which drive a west spine, an east spine and a middle branch along t
 band. The spines feed the units' root gates, the taps of the free-running registers and the four
 SRAM column taps, and the tree builder's subtrees lie only below them. The chip's tree must allow
 for the insertion delay of the table below at each corner, with the ``clk`` registers spread over
-0.409 ns at the slow corner, 0.339 ns typical and 0.305 ns fast (reset-01). The SRAM clock pins lead
+0.409 ns at the slow corner, 0.339 ns typical and 0.305 ns fast (reset-02). The SRAM clock pins lead
 the ``clk`` register mean by 0.349 to 0.563 ns at the slow corner, 0.129 to 0.338 ns typical and
 0.003 to 0.194 ns fast. The ``ctrl_clk`` registers stand 0.065 ns after the ``clk`` mean at the
-slow corner and spread over 0.151 ns at slow, 0.074 ns typical and 0.039 ns fast.
+slow corner and spread over 0.154 ns at slow, 0.075 ns typical and 0.039 ns fast.
 
-.. list-table:: Insertion delay at the registers (``make check-final``, reset-01)
+.. list-table:: Insertion delay at the registers (``make check-final``, reset-02)
    :header-rows: 1
 
    * - clock
@@ -341,12 +340,12 @@ slow corner and spread over 0.151 ns at slow, 0.074 ns typical and 0.039 ns fast
      - slow
      - 2.565
      - 2.619
-     - 2.717
+     - 2.719
    * - ``ctrl_clk``
      - typical
      - 1.602
      - 1.633
-     - 1.676
+     - 1.677
    * - ``ctrl_clk``
      - fast
      - 1.078
@@ -355,8 +354,8 @@ slow corner and spread over 0.151 ns at slow, 0.074 ns typical and 0.039 ns fast
 
 The insertion delays count from the clock pin, with the 5% late derate of the constraints. The port
 budgets count from the mean arrival midway between early and late at a reference register, which
-the sign-off of reset-01 reads as 2.470 ns for ``clk`` at the slow corner. The chip's clock tree
-must allow for that latency at the block's clock pins.
+the sign-off of reset-02 reads as 2.395 ns for ``clk`` and 2.470 ns for ``ctrl_clk`` at the slow
+corner. The chip's clock tree must allow for that latency at the block's clock pins.
 
 Interfaces
 ==========
@@ -407,10 +406,10 @@ asserts just after a ``ctrl_clk`` edge has them low at the AXI master by the nex
 The project's SDCs set each budget against the register nearest the tree's mean arrival through a
 helper of the sign-off tool. The hand-off SDCs are written from the database instead, so every port
 delay is a number against a named register clock pin (``-reference_pin``) and the files source
-nothing. In reset-01 the register is the one nearest the mean at all three corners at once
-(``u_distrib.g_side[1].last_q`` for ``clk`` and ``u_axi_slave.req_wdata[0]`` for ``ctrl_clk``).
+nothing. In reset-02 the register is the one nearest the mean at all three corners at once
+(``u_distrib.g_side[1].data_q[17]`` for ``clk`` and ``u_axi_slave.req_addr[7]`` for ``ctrl_clk``).
 ``make spare-filled-check-handoff-sdc`` times the block with both in each mode and corner, and
-finds the slacks of reset-01 within 11.3 ps, the gap between that choice and a one-corner
+finds the slacks of reset-02 within 5.4 ps, the gap between that choice and a one-corner
 session's.
 
 Resets
@@ -520,8 +519,8 @@ on the final netlist, the standard cells draw 21.88 mW at full load, 1.53 mW at 
 15%) and 6.67 mW with 128 finger slots active (30.5%, limit 40%). 99.0% of the 7,767 flops are
 behind clock gates (limit 90%). The SRAMs draw 0.41 mW at full load. The split below is in mW.
 Release 1.2 (spare-03, ``make spare-filled-power``) draws 21.89 mW at full load, 1.53 mW at idle
-and 6.68 mW with 128 finger slots, of which its 864 spare and tie cells leak 0.1 uW. Release 1.3's
-layout (reset-01) draws 22.09 mW at full load, 1.71 mW at idle (7.7%) and 6.86 mW with 128 finger
+and 6.68 mW with 128 finger slots, of which its 864 spare and tie cells leak 0.1 uW. Release 1.3
+(reset-02) draws 22.09 mW at full load, 1.71 mW at idle (7.7%) and 6.86 mW with 128 finger
 slots (31.1%).
 
 .. list-table::

@@ -12,8 +12,7 @@ RELEASE=1.1`` and ``make signoff RELEASE=1.0.2`` give the earlier layouts only a
 Release 1.3
 ===========
 
-Release 1.3 is not yet released: its layout is run reset-02 (runs/reset-01.rst), which this
-commit's ``make signoff`` builds, and its fresh-clone sign-off has not been run. It mends the AXI
+Release 1.3 is commit 0bf74e9, the layout of run reset-02 (runs/reset-01.rst). It mends the AXI
 slave's ready and valid outputs during a control reset and hands over the skew that the block
 allows between its two clock pins. Release 1.2's chain runs again from synthesis on the mended RTL:
 the flow with the clock distribution, the trim, two ECO rounds, the spare cells and the fill. The
@@ -67,18 +66,20 @@ Sign-off
 
 ``signoff/limpet_wdm_spare1.toml`` stays the release configuration, with the record of its figures
 (``runs/signoff.csv``) and the clock tree goals in ``signoff/pending`` brought to the new layout.
-``make signoff`` of run reset-01 in its working clone passed 30 checks, caught 10 planted faults,
-passed the density run with TopMetal2 open as the chip's and all 18 of the project's own checks,
-and failed one check, electrical, on the SRAM pin above, which also failed the platform's timing.
-Run reset-02 adds the buffer for that pin. The fresh-clone ``make signoff`` of release 1.3 has not
-been run, so release 1.3 is not signed off.
+The record was written from run reset-01, the same chain before the capacitance buffer, whose
+whole sign-off failed only on that pin. ``make signoff`` in a fresh clone of 0bf74e9 rebuilt run
+reset-02 and gave SIGNOFF PASS under the release bars, with 31 checks passed, 10 planted faults
+caught and the record's 22 figures within their tolerance. The density run failed only TopMetal2's
+global minimum, which is the chip's, and the project's 18 own checks passed. The kit's extra DRC
+rules ran clean on the same layout outside the release run. The stricter antenna deck marks two
+nets between 200 and 220, where release 1.2 had none (README, section Open items).
 
-.. list-table:: Release 1.3's layout (reset-01) against release 1.2 (spare-03)
+.. list-table:: Release 1.3 (reset-02) against release 1.2 (spare-03)
    :header-rows: 1
 
    * - figure
      - release 1.2
-     - release 1.3's layout
+     - release 1.3
    * - worst setup slack, slow corner, sign-off
      - +0.033 ns
      - +0.110 ns
@@ -102,7 +103,7 @@ been run, so release 1.3 is not signed off.
      - 624 in 48 clusters, 245 um
    * - allowed ``ctrl_clk`` pin skew against ``clk``
      - not stated
-     - 0.036 ns early, 0.143 ns late (reset-02)
+     - 0.036 ns early, 0.143 ns late
 
 The mean insertion delay, the SRAM lead and the hold delay cells miss goals of release 1.1 that
 release 1.2 met or held at release 1.1's figures (runs/reset-01.rst, section Clock tree goals).

@@ -140,27 +140,43 @@ data paths into ``u_regs`` stand at 32 ps at the fast corner, so the early side 
 Sign-off
 --------
 
-No fresh-clone ``make signoff`` of release 1.3 was run. A clone of cef33e7 was started at 16:54
-and stopped when reset-01's sign-off found the capacitance miss, and a clone of cbf7f50 was started
-at 17:11 and stopped, because the chain and sign-off take about three and a half hours on this
-machine and its record of figures was reset-01's.
+A clone of cef33e7 was started at 16:54 and stopped when reset-01's sign-off found the capacitance
+miss, and a clone of cbf7f50 was started at 17:11 and stopped, because the chain and sign-off take
+about four hours on this machine and its record of figures would have been reset-01's.
 
-reset-02 ran in a second working clone from reset-01's trim, whose database equals what cbf7f50
-builds (its stamps found nothing to redo). On its spare stage's database, which the fill leaves
-unchanged but for fill shapes, sign-off's slack, electrical, frozen, placement and size checks
-passed, and ``make check-final``, ``make check-spares`` and ``make clock-skew`` ran::
+reset-02 first ran in a second working clone from reset-01's trim, whose database equals what
+cbf7f50 builds (its stamps found nothing to redo). There, sign-off's slack, electrical, frozen,
+placement and size checks, ``make check-final``, ``make check-spares`` and ``make clock-skew``
+passed or ran on its spare stage's database::
 
     PASS  frozen       8 of 8 items passed, 141 s
     PASS  electrical   19 of 19 items passed, 252 s
     PASS  slack        39 of 39 items passed, 253 s
     clock skew: ctrl_clk early by at most 0.036 ns, late by at most 0.143 ns
 
+The release run was ``make signoff`` in a fresh clone of 0bf74e9 with ``build/`` linked to an
+empty folder, at eight threads, from 18:48 to 23:00. The flow's database equals the working
+clone's (the same DEF of the tree flow and of the spare stage), so the chain repeats exactly. It
+ended::
+
+    PASS  electrical   19 of 19 items passed, 564 s
+    PASS  slack        39 of 39 items passed, 620 s
+    PASS  faults       10 of 10 items passed, 167 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS limpet_wdm_spare1: 31 passed; not applicable: lock, rebuilt, levels
+    SIGNOFF PARTIAL limpet_wdm_spare1_density (not signed off): 0 passed; open: drc; ...
+    make signoff: the sign-off command and the own checks passed
+
+The density run's open item is TopMetal2's global minimum, which stands in ``signoff/pending``
+with the reason that the sign-off tool cannot serve it for a block. The record of figures
+(``runs/signoff.csv``) is reset-01's, and the release run's figures lie within its tolerance.
+
 .. list-table:: reset-01 and reset-02
    :header-rows: 1
 
    * - figure
      - reset-01
-     - reset-02
+     - reset-02 (release run)
    * - worst setup slack, slow corner
      - +0.1096 ns
      - +0.1096 ns
@@ -173,16 +189,40 @@ passed, and ``make check-final``, ``make check-spares`` and ``make clock-skew`` 
    * - placed cells
      - 52,648
      - 52,650
-   * - nets routed again by the spare stage
+   * - nets routed again by the spare stage (frozen check)
      - 538
-     - 536
+     - 537
    * - allowed ``ctrl_clk`` skew, early and late
      - 0.032 and 0.140 ns
      - 0.036 and 0.143 ns
    * - ``clk`` mean insertion, skew, SRAM lead, hold delay cells
      - 2.554 ns, 0.409 ns, 0.349 to 0.563 ns, 1,179
      - the same
+   * - standard-cell power at idle, 128 finger slots, full load
+     - 1.71, 6.86, 22.09 mW
+     - 1.71, 6.86, 22.09 mW
+   * - hand-off constraints against the project's, largest difference
+     - 11.3 ps
+     - 5.4 ps
+   * - setup with the fill as grounded metal
+     - +0.088 ns
+     - +0.088 ns
 
-Not run on reset-02: the rest of sign-off, the density run, power, the project's own checks other
-than those above, the kit's extra DRC rules and the stricter antenna deck. The record of figures
-(``runs/signoff.csv``) is reset-01's.
+Extra rules and the stricter antenna deck
+-----------------------------------------
+
+Both ran outside the release run, on reset-02's filled layout in the working clone. The kit's
+extra DRC rules (``make signoff-extra-rules``) ran 862 rules with no marker in 91 minutes. The
+stricter antenna deck (``make spare-filled-antenna-strict``) gave 18 markers on two nets, each
+marked at its two gate shapes and on every layer from the one over the limit upward::
+
+    Ant.b_Metal3  (1363.63,220.6;1363.76,221.585)  sum_m1_m3 211.94  m3_ratio 194.41  has_diode 0
+    Ant.b_Metal4  (644.33,650.88;644.46,651.88)    sum_m1_m4 200.27  m4_ratio 195.02  has_diode 0
+
+The first gate lies inside bank 5's SRAM, under its ``B_DIN[30]`` pin. Its net, ``net14362``, runs
+from a repair buffer (``place14362``) over about 198 um of Metal3. The second is the data input of
+``u_distrib.g_end[1].data_q[1]``, on ``net13670``, which a repair buffer (``place13670``) drives to
+three ends of the distribution over about 560 um of Metal4. The kit's antenna deck and sign-off
+pass both, because they count the driver's diffusion that only the upper metal joins. Both ratios
+stand under the 220 that may stand, but over release 1.0.2's one net at 200.28, and release 1.2
+had none. No diode was added, since that is a change to the released layout.

@@ -311,15 +311,16 @@ Routing columns stay empty until a run reaches global routing.
      - 52,648 (864 spare and tie cells)
      - `reset-01 and reset-02`_
    * - reset-02
-     - cbf7f50, on the trim of reset-01
+     - cbf7f50 on the trim of reset-01, then 0bf74e9 from synthesis in a fresh clone
      - 2
-     - the eco rounds with a buffer for the capacitance miss, spare cells, fill, GDS, views; slack,
-       electrical, frozen, placement and size in a working clone, no fresh-clone sign-off
-     - +0.110 (sign-off, kit's Liberty)
+     - the eco rounds with a buffer for the capacitance miss, spare cells, fill, GDS, views; make
+       signoff in a fresh clone: SIGNOFF PASS, all 18 own checks passed, density met but on
+       TopMetal2; release 1.3
+     - +0.110 (sign-off, kit's Liberty), +0.275 (platform's); +0.088 with the fill as grounded metal
      - 0
-     - +0.030 (sign-off, fast, kit's Liberty)
+     - +0.030 (sign-off, fast, kit's Liberty), +0.057 (platform's)
      - 0
-     - not run
+     - 0 (the kit's deck and its extra rules), density met but on TopMetal2, which is the chip's
      - 935,889
      - 52,650 (864 spare and tie cells)
      - `reset-01 and reset-02`_

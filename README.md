@@ -11,7 +11,7 @@ OpenROAD flow.
 
 ![routed layout with the spare cell clusters](doc/spares.png)
 
-The picture is the routed layout of run reset-01 (`make spare-eco-spare-picture`), in
+The picture is the routed layout of run reset-02, release 1.3 (`make spare-eco-spare-picture`), in
 pale colours, with its 48 clusters of spare cells in magenta and each spare or tie cell as a black
 dot. Banks 0 to 3 stand along the north edge and 4 to 7 along the south edge, with their pins
 toward the centre band. The transform and energy lanes sit below the north centre gap, the search
@@ -21,60 +21,58 @@ run.
 
 ## Targets and results
 
-Release 1.3 is not signed off. This commit builds its layout, run reset-02: release 1.2's chain on
-the RTL that mends the AXI outputs during a control reset, with one buffer added by the ECO rounds
-for a capacitance miss. Its `make signoff` in a fresh clone has not been run. Release 1.2 (commit
-1536fd0, run spare-03) is the last signed-off release, and its figures are given in the
-Limpet-WDM Release Notes.
+Release 1.3 is signed off on commit 0bf74e9, run reset-02: release 1.2's chain on the RTL that
+mends the AXI outputs during a control reset, with one buffer added by the ECO rounds for a
+capacitance miss. Its `make signoff` in a fresh clone, with `build/` empty, gave SIGNOFF PASS
+under the release bars and passed all 18 of the project's own checks (4 hours 12 minutes at eight
+threads). This commit builds the same layout. Release 1.2 (commit 1536fd0, run spare-03) is the
+one before, and its figures are given in the Limpet-WDM Release Notes.
 
-The figures below were measured in working clones. Rows that name reset-02 were measured on the
-layout that this commit builds. Rows that name reset-01 come from the whole sign-off and the
-project's own checks of the same chain before that buffer, which passed everything but the
-capacitance of one SRAM read data pin. Sign-off's extraction passes over the fill, so the timing
-is that of each database before the fill. runs/runs.rst holds the table of runs, runs/reset-01.rst
-the record of both runs, runs/spare-01-03.rst that of the spare cells and of the fill margin,
-runs/trial-01.rst that of the trial metal-only ECO, and runs/tree-01-03.rst that of the clock
-distribution.
+Rows that name reset-02 come from that run. The kit's extra DRC rules and the stricter antenna
+deck ran outside it, on reset-02's layout in a working clone, whose database equals the release
+run's. Sign-off's extraction passes over the fill, so the timing is that of the database before
+the fill. runs/runs.rst holds the table of runs, runs/reset-01.rst the record of release 1.3's
+runs, runs/spare-01-03.rst that of the spare cells and of the fill margin, runs/trial-01.rst that
+of the trial metal-only ECO, and runs/tree-01-03.rst that of the clock distribution.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS with the release bars | not run in a fresh clone. On reset-02 in its working clone, slack, electrical, frozen, placement and size passed. reset-01's whole sign-off in its working clone: SIGNOFF FAIL on electrical alone (`g_bank[1].u_bank.u_sram.u_macro/A_DOUT[27]` at 67.75 fF against 64 fF, the miss that reset-02's buffer takes away), 30 checks passed, 10 planted faults caught, record 22 of 22; the platform's Liberty gave setup +0.275 ns and hold +0.057 ns and failed on the same pin | reset-01 |
-| core clock, slow corner, OCV 5%, 250 ps setup uncertainty, both modes | 8.477 ns, WNS >= 0 | +0.110 ns (release 1.2: +0.033 ns); with every fill shape as grounded metal +0.088 ns on reset-01 (`make spare-filled-timing-bound`; release 1.2: +0.016 ns) | reset-02 |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS in a fresh clone of 0bf74e9: 31 checks passed, 10 planted faults caught, record 22 of 22; the platform's Liberty gave setup +0.275 ns and hold +0.057 ns | `make signoff`, reset-02 |
+| core clock, slow corner, OCV 5%, 250 ps setup uncertainty, both modes | 8.477 ns, WNS >= 0 | +0.110 ns (release 1.2: +0.033 ns); with every fill shape as grounded metal +0.088 ns (`make spare-filled-timing-bound`; release 1.2: +0.016 ns) | reset-02 |
 | hold, slow and fast corners, 50 ps uncertainty | WNS >= 0 | +0.030 ns (fast) and +0.076 ns (slow) | reset-02 |
-| port budgets | dsp 3.4 ns, sm 3.8 ns, AXI 9.3 ns | met in every mode and corner, port-register skew 0.177 ns (limit 0.5) | reset-01 |
-| AXI ready and valid outputs during a control reset | low while `ctrl_rst_n` is asserted (Limpet-WDM Interface, section AXI4-Lite) | low from the pin's falling edge, through an AND gate each; `test=resets` of the locked testbench passes on the RTL and on the synthesized and final netlists, and failed on release 1.2's RTL (92 errors) | reset-01 |
+| port budgets | dsp 3.4 ns, sm 3.8 ns, AXI 9.3 ns | met in every mode and corner, port-register skew 0.177 ns (limit 0.5) | reset-02 |
+| AXI ready and valid outputs during a control reset | low while `ctrl_rst_n` is asserted (Limpet-WDM Interface, section AXI4-Lite) | low from the pin's falling edge, through an AND gate each; `test=resets` of the locked testbench passes on the RTL and on the synthesized and final netlists, and failed on release 1.2's RTL (92 errors) | reset-02 |
 | skew between the `clk` and `ctrl_clk` pins | stated for the chip (Limpet-WDM Integration Notes, section Clocks) | `ctrl_clk` at most 0.036 ns early and 0.143 ns late, in `limpet_wdm.clock_skew.rpt` of the hand-off | reset-02 |
 | size | about 32,000 cells | 37,675 logic cells synthesized and 51,786 placed, with 624 spare cells and their 240 tie cells counted apart (52,650 in all) | reset-02 |
 | outline | 4:1, 53% starting utilization, fixed at RTL freeze | die 3780.00 x 945.00 um (3.5721 mm2, a locked sign-off goal, `die_area_um2`), 53.43% at the floorplan, 61.74% at sign-off (41.36% beside the macros) | reset-02 |
 | throughput | one finger per 64/LANES cycles | 32 cycles per finger at LANES 2 | bench test=workload |
 | latency, last beat to soft metrics | at most 28 + 64/LANES = 60 cycles | 55 cycles | bench test=latency |
-| standard-cell power at idle | at most 15% of full load | 7.7% (1.71 of 22.09 mW, typical corner, reset-01) | `make power`, reset-01 |
-| standard-cell power, 128 finger slots active | at most 40% of full load | 31.1% (6.86 of 22.09 mW, reset-01) | `make power`, reset-01 |
-| flops behind clock gates | at least 90% | 99.0% of 7,767, the 48 spare flops counted apart (reset-01) | `make power`, reset-01 |
-| static IR drop | 3% per rail | 0.068% at most (0.82 mV), fed at the TopMetal1 and chip TopMetal2 crossings (reset-01) | reset-01 |
-| power (goals of release 1.1, kept) | idle at most 2.0 mW, 128 finger slots at most 8.0 mW, full load at most release 1.0.2's 25.76 mW | met: idle 1.71 mW, 128 finger slots 6.86 mW, full load 22.09 mW (release 1.2: 1.53, 6.68 and 21.89 mW; reset-01) | `make power`, reset-01 |
+| standard-cell power at idle | at most 15% of full load | 7.7% (1.71 of 22.09 mW, typical corner) | `make power`, reset-02 |
+| standard-cell power, 128 finger slots active | at most 40% of full load | 31.1% (6.86 of 22.09 mW) | `make power`, reset-02 |
+| flops behind clock gates | at least 90% | 99.0% of 7,767, the 48 spare flops counted apart | `make power`, reset-02 |
+| static IR drop | 3% per rail | 0.068% at most (0.82 mV), fed at the TopMetal1 and chip TopMetal2 crossings | reset-02 |
+| power (goals of release 1.1, kept) | idle at most 2.0 mW, 128 finger slots at most 8.0 mW, full load at most release 1.0.2's 25.76 mW | met: idle 1.71 mW, 128 finger slots 6.86 mW, full load 22.09 mW (release 1.2: 1.53, 6.68 and 21.89 mW) | `make power`, reset-02 |
 | clock tree of `clk` (goals of release 1.1: skew at most 0.42 ns, mean insertion delay at most 2.5 ns, SRAM lead 0.4 to 0.6 ns, fewer than 1,000 hold delay cells, fanout at most 8) | release 1.2 held release 1.1's figures: skew 0.355 ns, mean 2.488 ns, SRAM lead 0.486 to 0.625 ns, 1,089 hold delay cells | skew 0.409 ns and fanout at most 8 met; mean insertion delay 2.554 ns, SRAM pins 0.349 to 0.563 ns ahead and 1,179 hold delay cells missed (under Open items) | `make check-final`, reset-02 |
 | clock pin slew | within the Liberty limits at every corner and mode | no pin over its limit in either mode at any corner, the SRAM clock pins nearest (0.049 of 0.595 ns at the slow corner) | `make check-final`, reset-02 |
-| change against the routed database of release 1.1's chain (frozen) | same ports, pins, pin order, outline, logic, clock tree and placement, the spare cells excepted | kept: 864 spare and tie cells added, none moved, resized or removed, 536 nets routed again | reset-02 |
+| change against the routed database of release 1.1's chain (frozen) | same ports, pins, pin order, outline, logic, clock tree and placement, the spare cells excepted | kept: 864 spare and tie cells added, none moved, resized or removed, 537 nets routed again | reset-02 |
 | spare cells (plan of release 1.2) | 1 to 2% of the logic cells, every logic cell within 250 um of a cluster, 95% within 175 um | 624 spare cells (1.65%) in 48 clusters, largest distance 245 um, 95th percentile 161 um, inputs on tie cells of at most 8 loads | `make check-spares`, reset-02 |
-| DRC (the kit's deck), LVS, routing, antennas, grid | clean | clean on reset-01's filled GDS (590 rules of the kit's main deck, no marker) | reset-01 |
-| the kit's extra DRC rules | clean | not run on reset-01 or reset-02 (release 1.2: clean, 862 rules) | none |
-| the stricter antenna deck | within release 1.0.2's standing (one net at 200.28 against 200, under the 220 that may stand) | not run on reset-01 or reset-02 (release 1.2: no marker) | none |
-| the kit's density rules, on the layers that the block draws | global and 800 um window limits | met on reset-01: Activ 37.13%, GatPoly 23.08%, Metal1 43.56%, Metal2 38.83%, Metal3 40.13%, Metal4 42.69%, Metal5 48.40%, TopMetal1 29.24%, every window within its limits, Metal2's lowest 800 um window at 26.41% (TopMetal2 is the chip's, under Open items) | `make signoff-density`, reset-01 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 drawn | `make check-tm2`, reset-01 |
-| scan | full scan, shift at 20 MHz | 15 chains of 508 to 509 flops on clk and one of 134 on ctrl_clk shift through reset-01's final netlist; the 48 spare flops are on no chain | `make scan-shift`, reset-01 |
-| no unknown control output after reset | four-state simulation | none after the minimum reset (reset-01) | `make reset-x`, reset-01 |
-| hand-off constraints against the project's | same slacks | within the tolerance of 20 ps at every mode and corner (11.3 ps at most, reset-01) | `make check-handoff-sdc`, reset-01 |
-| late and early Liberty models against flat timing | same arcs | within the tolerance of 2 ps on every arc (0.5 ps at most, reset-01), the reset pin's combinational arcs included | `make compare-views`, reset-01 |
-| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | reset-01 |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | reset-01 |
-| the other lane count | LANES 4 elaborates and passes the bench | 16 runs pass, 16 cycles per finger, latency 38 of 44 | `make bench-other-lanes`, reset-01's RTL |
+| DRC (the kit's deck), LVS, routing, antennas, grid | clean | clean on the filled GDS (590 rules of the kit's main deck, no marker) | reset-02 |
+| the kit's extra DRC rules | clean | clean on reset-02's filled GDS: 862 rules, no marker (in a working clone) | `make signoff-extra-rules`, reset-02 |
+| the stricter antenna deck | within release 1.0.2's standing (one net at 200.28 against 200, under the 220 that may stand) | missed: two nets over 200 and under 220, the write data of bank 5's `B_DIN[30]` at 211.94 and a distribution register's data input at 200.27 (release 1.2: no marker; under Open items) | `make spare-filled-antenna-strict`, reset-02 |
+| the kit's density rules, on the layers that the block draws | global and 800 um window limits | met: Activ 37.13%, GatPoly 23.08%, Metal1 43.56%, Metal2 38.83%, Metal3 40.10%, Metal4 42.70%, Metal5 48.39%, TopMetal1 29.24%, every window within its limits, Metal2's lowest 800 um window at 26.41% (TopMetal2 is the chip's, under Open items) | `make signoff-density`, reset-02 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 drawn | `make check-tm2`, reset-02 |
+| scan | full scan, shift at 20 MHz | 15 chains of 508 to 509 flops on clk and one of 134 on ctrl_clk shift through the final netlist; the 48 spare flops are on no chain | `make scan-shift`, reset-02 |
+| no unknown control output after reset | four-state simulation | none after the minimum reset | `make reset-x`, reset-02 |
+| hand-off constraints against the project's | same slacks | within the tolerance of 20 ps at every mode and corner (5.4 ps at most) | `make check-handoff-sdc`, reset-02 |
+| late and early Liberty models against flat timing | same arcs | within the tolerance of 2 ps on every arc (0.5 ps at most), the reset pin's combinational arcs included | `make compare-views`, reset-02 |
+| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | reset-02 |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | reset-02 |
+| the other lane count | LANES 4 elaborates and passes the bench | 16 runs pass, 16 cycles per finger, latency 38 of 44 | `make bench-other-lanes`, release 1.3's RTL |
 
 ## Release
 
-Release 1.2 (commit 1536fd0, run spare-03) is the last signed-off release. Release 1.3 is in
-progress: this commit builds its layout, run reset-02 (runs/reset-01.rst), and `make signoff`
-in a fresh clone of a commit with that layout is the step that remains.
+Release 1.3 is signed off on commit 0bf74e9, run reset-02 (runs/reset-01.rst). Release 1.2
+(commit 1536fd0, run spare-03) is the one before.
 
 Release 1.3 mends the AXI slave, whose ready and valid outputs now fall with the `ctrl_rst_n` pin
 instead of two `ctrl_clk` edges later, and hands over the skew that the block allows between its
@@ -108,10 +106,6 @@ Release Notes.
 
 ## Open items
 
-- Release 1.3 is not signed off (section Release). The layout that this commit builds, reset-02,
-  was checked only as the rows naming it show. The rest of the sign-off, the density run and the
-  project's own checks ran on reset-01, which differs from it by one buffer and the wires of its
-  two nets, and the kit's extra DRC rules and the stricter antenna deck ran on neither.
 - Release 1.3 misses three goals of the clock tree that release 1.1 set, each in `signoff/pending`
   with its figure, which `make check-final` reports open. The mean `clk` register insertion delay
   is 2.554 ns against at most 2.5 ns (release 1.2: 2.488 ns), the SRAM clock pins stand 0.349 to
@@ -121,6 +115,13 @@ Release Notes.
   new one. The trim brings each group to the register mean but does not move the mean, and it
   moves an SRAM column by whole stages of `sg13g2_buf_4` (0.152 ns). Release 1.2's goal of no
   worse than release 1.1 on these figures is missed with them.
+- The stricter antenna deck marks two nets of release 1.3's layout, which the kit's antenna deck
+  and sign-off pass. `net14362`, from a repair buffer to bank 5's `B_DIN[30]`, reaches 211.94 on
+  about 198 um of Metal3 against the SRAM's input gate, and `net13670`, which feeds the data input
+  of `u_distrib.g_end[1].data_q[1]` and two other ends over about 560 um of Metal4, reaches 200.27.
+  Both stand under the ratio of 220 that may stand, but over release 1.0.2's one net at 200.28,
+  and release 1.2 had none. A diode beside each gate, joined below the long metal, would clear
+  them in a metal change, which was not made.
 - The allowed early arrival of `ctrl_clk` at its pin is 0.036 ns, set by the hold of the
   request data paths into `u_regs` at the fast corner. A wider allowance would need hold margin
   on those paths beyond the 50 ps uncertainty, which the constraints do not ask for.
@@ -148,7 +149,7 @@ Release Notes.
   does not draw (0.00%). The density configuration fails that rule alone, and it stands in
   `signoff/pending` as a case that the sign-off tool cannot serve for a block.
 - Sign-off's extraction passes over the fill, and the hand-off SPEF holds none. Taken as grounded
-  metal, which overstates floating fill, the fill leaves +0.088 ns of setup on reset-01, so the
+  metal, which overstates floating fill, the fill leaves +0.088 ns of setup on reset-02, so the
   real loss lies between zero and 0.022 ns.
 - The metal-only ECO scripts handle combinational changes. A change that adds a register stops
   `eco/spare_patch.py`, and the spare flop must then be joined by hand, which was not tried. The
@@ -194,10 +195,10 @@ in its place.
     make signoff            # rebuild release 1.3's layout and sign it off with the project's own checks
     make signoff-record     # the release sign-off's record of figures, after a change that moves them
     make signoff-density    # the kit's density rules on the filled GDS
-    make signoff-extra-rules  # the kit's extra DRC rules on the filled GDS (outside CI, 40 minutes)
+    make signoff-extra-rules  # the kit's extra DRC rules on the filled GDS (outside CI, 40 to 90 minutes)
     make check-handoff-sdc  # the written constraints against the project's, every mode and corner
     make compare-views      # the late and early Liberty models against flat timing at each corner
-    make antenna-strict     # the stricter antenna deck on the GDS (outside CI, 10 minutes)
+    make antenna-strict     # the stricter antenna deck on the GDS (outside CI, 20 minutes)
     make power              # power reports at idle, partial and full load, and the ratios
     make clock-skew         # the allowed skew between the clk and ctrl_clk pins, for the hand-off
     make scan-shift         # shift through every scan chain of the final netlist
