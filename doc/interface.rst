@@ -197,7 +197,8 @@ Ports
      - scan chain outputs, low in the RTL
 
 The AXI4-Lite port has no ``AWPROT`` or ``ARPROT``. Every AXI output is decided from registers
-and never depends on an AXI input in the same cycle.
+and never depends on an AXI input in the same cycle, except that the five ready and valid outputs
+also fall at once with ``ctrl_rst_n``.
 
 
 Despreader input

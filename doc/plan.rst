@@ -1157,8 +1157,9 @@ a short finger's ``dsp_last`` and to end a discard. The path from ``dsp_valid`` 
 ``dsp_ready`` flop is 9 cells and had more than 2.8 ns of slack at placement (the runs table,
 place-04). A path from ``sm_ready`` to an ``sm_`` output would have 8.477 - 3.8 - 3.8 - 0.25 =
 0.63 ns, so none exists. An AXI path from input to output would have
-16.954 - 9.3 - 9.3 - 0.25 = -1.90 ns, so every AXI output is decided from registers and no ready
-waits on a valid in the same cycle.
+16.954 - 9.3 - 9.3 - 0.25 = -1.90 ns, so every AXI output is decided from registers, apart from
+the ``ctrl_rst_n`` gate of the five ready and valid outputs (see Resets), and no ready waits on a
+valid in the same cycle.
 
 At placement, with ideal clocks, the slow-corner WNS was +0.87 ns (the runs table, place-04). The
 worst path runs from the user table's one-hot select to an entry's expected count.
